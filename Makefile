@@ -58,6 +58,8 @@ MACRO_LIBS   :=
 VIEW_LIBS    :=
 MAX_LAYER    := met4
 SCAN_CHAINS  := clk:0:6
+PLACE_DENSITY := 0.60
+LEVEL_THREADS := 8
 else ifeq ($(DESIGN),pastor_trg)
 RTL_FILES    := $(filter-out rtl/pastor_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BLACKBOXES   := pastor_corr
@@ -67,13 +69,14 @@ MACRO_LIBS   := $(SRAM_LIB) $(CORR_LIBS)
 VIEW_LIBS    := $(SRAM_LIB) $(filter %.lib,$(CORR_VIEWS))
 MAX_LAYER    := met5
 SCAN_CHAINS  := clk:24:6 hclk:30:2
+PLACE_DENSITY := 0.45
+LEVEL_THREADS := 7
 else
 $(error DESIGN must be pastor_corr or pastor_trg)
 endif
 
 CLOCK_PERIOD_NS    := 13.333
 UTILIZATION_TARGET := 50
-PLACE_DENSITY      := 0.60
 MIN_LAYER          := met1
 
 SDC_FILE := constraints/$(DESIGN).sdc
@@ -118,7 +121,10 @@ define stage
 endef
 
 # Every stage runs on a pinned thread count, so that a run repeats exactly.
-THREADS  ?= 8
+# The top takes seven, so that a partition run of eight fits beside it on a
+# machine of fifteen cores. A count given on the command line wins, but one
+# inherited from a calling level does not.
+THREADS  := $(LEVEL_THREADS)
 export THREADS
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
