@@ -5,6 +5,10 @@
 include = "signoff/pastor_trg.limits.toml"
 design  = "designs/pastor_trg.json"
 
+# About 91,000 placed cells across the levels, so every tool gets three times
+# its usual time-out
+patience = 3
+
 [vars]
 platform   = "build/platform"
 corr_views = "build/pastor_corr"
