@@ -103,6 +103,13 @@ from their words. The upper bounds lie in the north row and the lower bounds in
 the south row. The MX orientation turns the port 0 pins of the SRAM, which its
 LEF puts on the south edge, to the north.
 
+Standard cells are placed at a target density of 0.45. The spine is filled to
+about 38% on average, but the rows under the partitions' pins are not. At a
+target of 0.60 those rows reached 79% in 50 um bins after repair, the tree and
+the antenna diodes, and the detailed router still had 1,833 violations after
+12 passes (run trg_route_1). At 0.45 the fullest bin is at 72% and most spine
+bins lie between 40% and 50% (run trg_route_2).
+
 3.2 Grid rules
 --------------
 

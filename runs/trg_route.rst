@@ -94,3 +94,52 @@ Open
 - The 4,797 diodes and about 5,000 repair buffers are placed in the spine,
   which slows the detailed route. A larger antenna margin, or diodes after
   the detailed route only, was not tried at the top.
+
+Placement density
+=================
+
+Run trg_route_2 places the top again from the same floorplan at a target
+density of 0.45, on 7 threads. The spine holds 0.27 mm2 of cells in 0.69 mm2,
+so it is filled to about 38% on average. At the old target of 0.60 the cells
+gathered in the rows under the partitions' pins and in the fabric strip, and
+after repair, the tree and the diodes the fullest 50 um bins held 70 to 79%
+of their area. The detailed router then spent its passes on met1 shorts in
+those rows.
+
+.. table:: Cell density in 50 um bins after global route
+
+   ==========================  ===========  ===========
+   Figure                      trg_route_1  trg_route_2
+   ==========================  ===========  ===========
+   Target density              0.60         0.45
+   Fullest bin                 79%          72%
+   Bins from 60% to 80%        93           9
+   Diodes                      4,797        4,162
+   Setup WNS ss ns             -0.207       -0.315
+   Setup TNS ss ns             -1.280       -5.458
+   Hold WNS ff ns              -0.086       +0.005
+   Cells                       54,488       54,629
+   ==========================  ===========  ===========
+
+The wider spread costs 0.1 ns of setup in the loader, and hold repair now
+closes. The first detailed route reached 0 violations in 23 passes, against
+1,833 after 12 passes in trg_route_1.
+
+.. table:: First detailed route of trg_route_2
+
+   ======  ==========  ======  ==========
+   Pass    Violations  Pass    Violations
+   ======  ==========  ======  ==========
+   0       56,620      12      96
+   1       43,806      13      93
+   3       12,901      15      60
+   5       2,056       18      18
+   7       824         19      3
+   9       408         22      0
+   ======  ==========  ======  ==========
+
+check_antennas then found 210 nets over the ratio. The first round of
+repair_antennas added diodes, and the router that followed started again from
+24,510 violations. It stood at 605 after 18 passes and about two hours, and was
+stopped. From then on the top leaves the antenna nets of the detailed route
+to the ECO stage, and its route stage runs no round after the first route.
