@@ -41,6 +41,12 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                   route
    trg_route_1    global route  -0.207     -1.280     -0.086     0           1,833      365,948     \-      top of the freeze, detailed route
                                                                              at pass 11                     not converged
+   trg_route_2    global route  -0.315     -5.458     +0.005     0           605 in      \-          \-      target density 0.45, no antenna
+                                                                             round 1                        round after the detailed route
+   trg_route_3    detailed      +0.116     0.000      +0.002     0           0           \-          \-      top routed, 210 antenna nets left
+                  route                                                                                         to the ECO stage
+   trg_signoff_1  sign-off      -1.035     -89.156    +0.027     0           running     \-          \-      first full run of the top, flat
+                                                                                                            timing misses in the normalizers
    =============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement
@@ -65,4 +71,6 @@ routed figures were not kept, and those of corr_route_8 and corr_route_9 are
 from the flow's extraction of the routed partition. trg_route_1 gives the
 top's timing at global route with the partition's Liberty views, and its area
 is that of the top's own cells and taps at placement ("Top clock tree and
-routing").
+routing"). trg_route_3 gives the flow's extracted timing on the abstract
+views, and trg_signoff_1 flat timing with sign-off's parasitics of both
+levels ("Top sign-off runs").

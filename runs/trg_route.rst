@@ -143,3 +143,31 @@ repair_antennas added diodes, and the router that followed started again from
 24,510 violations. It stood at 605 after 18 passes and about two hours, and was
 stopped. From then on the top leaves the antenna nets of the detailed route
 to the ECO stage, and its route stage runs no round after the first route.
+
+Route without antenna rounds
+============================
+
+Run trg_route_3 routes the global route of trg_route_2 again with the route
+stage of commit 0e1e92a, which runs no antenna round at the top. The first
+detailed route repeated exactly on 7 threads: 0 violations after 23 passes,
+in 67 minutes. check_antennas leaves 210 nets over the ratio, which are
+listed in ``signoff/pending``. Fill and GDS took 23 seconds.
+
+.. table:: Flow figures of trg_route_3 (extracted, abstract partition views)
+
+   ==================  ============  ============  ============
+   Figure              Clock tree    Global route  Routed
+   ==================  ============  ============  ============
+   Setup WNS ss ns     +0.148        -0.315        +0.116
+   Setup TNS ss ns     0.000         -5.458        0.000
+   Hold WNS ff ns      +0.037        +0.005        +0.002
+   Cells               50,107        54,629        54,629
+   ==================  ============  ============  ============
+
+Setup came back by 0.43 ns from global route to extraction, so the top needs
+no setup repair on its abstract views. The stages from global placement to
+the route were run in scratch folders with the committed scripts and settings
+of that commit (target density 0.45, 7 threads), and copied into the build.
+A rerun of the floorplan, grid and global placement on 7 threads gave
+byte-identical databases. The partition's route stage was run again with the
+new route script on 8 threads and gave a byte-identical database.

@@ -101,6 +101,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches six clk and two hclk chains by placement, so the RTL ties scan_out low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "NONSEQ and SEQ are answered alike, and IDLE and BUSY alike, so only htrans[1] marks a transfer"
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------

@@ -1,0 +1,114 @@
+=================
+Top sign-off runs
+=================
+
+Run trg_signoff_1 is the first full ``signoff run`` of ``pastor_trg``, on the
+routed top of trg_route_3 and the partition of corr_route_9, at commit
+9ff9c07 with the pending list and the unread-input entry for ``htrans[0]``
+of the next commit. It ran with ``-j 8`` and ``--record``.
+
+Results
+=======
+
+Timing on the partition's Liberty views passes every slack item in both
+modes at all three corners. The worst slacks are listed below.
+
+.. table:: Worst slack of trg_signoff_1 (abstract partition views)
+
+   ======  ==============  ==========  ==========
+   Mode    Corner          Setup ns    Hold ns
+   ======  ==============  ==========  ==========
+   func    ss_100C_1v60    +0.196      +0.186
+   func    tt_025C_1v80    +2.748      +0.030
+   func    ff_n40C_1v95    +3.300      +0.002
+   shift   ss_100C_1v60    +9.942      +0.186
+   shift   tt_025C_1v80    +11.549     +0.030
+   shift   ff_n40C_1v95    +12.204     +0.002
+   ======  ==============  ==========  ==========
+
+No setup or hold endpoint fails, so TNS is zero in every mode and corner.
+The checks below failed. Each stands in ``signoff/pending`` with its figure.
+
+.. table:: Failed checks of trg_signoff_1
+
+   ===========  ===================================  ===============================================
+   Check        Item                                 Figure
+   ===========  ===================================  ===============================================
+   crossings    unlisted/func, two entries           92 crossings unlisted, entries name RTL paths
+   lvs          gds/cells, compare                   12 cells off their database positions in the GDS
+   antenna      nets                                 210 nets, worst ratio 4,146.55 against 400
+   electrical   slew at three corners, both modes    2,008 pins at ss, worst 6.642 ns (SRAM addr1)
+   electrical   port_buffers                         48 input ports without a buffer
+   clocks       port_skew/func/ss_100C_1v60/clk      0.805 ns against 0.5 ns (ld_data registers)
+   clocks       slew at tt_025C_1v80                 646 ps against 150 ps on 9 clock pins
+   gatesim      synth, 9 of 12 runs                  fail from seed 3 (template 33 reported)
+   ===========  ===================================  ===============================================
+
+The first run also failed ``structure`` on the unread input ``htrans[0]``.
+The AHB-Lite slave tells a transfer by ``htrans[1]`` alone, so the input is
+now listed under ``[[allow]]`` with that reason, and a partial run passed
+``structure`` with it. The SRAMs' port 1 address pins are driven by one
+``conb_1`` for all nine pins of each SRAM, which gives the 6.6 ns slew, and
+nets with several antenna diodes reach 2.99 ns. Bench, coverage, mutants,
+equivalence, placement, routing, grid, power and static drop passed. The
+drc check had not ended when this record was written.
+
+Flat timing
+===========
+
+``make flat FLAT_SOURCE=signoff`` reads the final netlists and the SPEF of
+both levels that sign-off extracted, links the four partitions, and reads
+each partition's SPEF with ``-path``. Every net is annotated.
+
+.. table:: Flat timing against the abstract run
+
+   ======  ==============  ==================  ==============  ==========
+   Mode    Corner          Flat setup ns       Flat hold ns    Abstract
+   ======  ==============  ==================  ==============  ==========
+   func    ss_100C_1v60    -1.035 (TNS -89.2,  +0.190          +0.196
+                           233 endpoints)
+   func    ff_n40C_1v95    +3.107              +0.027          +0.002
+   shift   ss_100C_1v60    +9.942              +0.190          +0.186
+   shift   ff_n40C_1v95    +12.204             +0.027          +0.002
+   ======  ==============  ==================  ==============  ==========
+
+The flat misses are the partitions' result registers into the normalizers'
+first stage (``u_corr2/res_corr[4]_reg`` to ``u_norm2.margin_sum[41]_reg``
+is the worst). Flat timing clocks the registers of ``u_corr2`` and
+``u_corr3`` at 6.39 ns on average at ss_100C_1v60, those of ``u_corr0`` and
+``u_corr1`` at 5.46 ns and the top's own at 5.33 ns. On the worst path the
+launch clock reaches the partition's register at 6.769 ns and the capture
+clock the top's register at 5.169 ns, so 1.6 ns of the cycle is lost. The
+abstract run takes the partition's side of the path from the Liberty's
+clock-to-output, and does not show the east partitions late. Why the top's
+tree reaches ``u_corr2`` and ``u_corr3`` about 0.9 ns later than the west
+pair has not been traced. Hold is 25 ps better flat at ff_n40C_1v95 than on
+the views.
+
+Measurements
+============
+
+``make measure`` reads the final databases of both levels and the bench.
+
+.. table:: Measured figures of trg_signoff_1
+
+   ==============================  ==========================
+   Figure                          Value
+   ==============================  ==========================
+   Partition utilization           50.30%, core 427.80 x 1,068.96 um
+   Channels between partitions     10.12 um
+   SRAM channels                   60.26 um in a row, 66.26 um between rows
+   Top cells, taps                 54,619 and 22,215
+   Cells of all levels             178,027 (223,942 with taps)
+   Clock skew, top registers ss    1.650 ns over 2,518 registers (flat)
+   Clock skew, each partition ss   0.319 ns
+   Latency                         13 cycles
+   Throughput                      4.0 scores per cycle
+   ==============================  ==========================
+
+The scan shift run passed on the final netlists: 32 chains of the top (its
+own 8 and the 24 of the partitions) and the 6 of the partition, with no
+mismatch, and the bypassed chain failed as it must. The four-state run
+passed on the final top netlist (``trig_valid`` at 420 clk edges,
+``hreadyout`` and ``hresp`` at 280 hclk edges), and failed with ``rst_n``
+unknown, as it must.
