@@ -282,7 +282,7 @@ placed partition (run trg_place_3). The results are listed below.
    ``check_power_grid``            all shapes of ``VPWR`` and ``VGND`` connected
    ``check_placement``             no violation after detailed placement, macros
                                    included
-   ``scripts/check_floorplan.tcl`` all 13 checks pass (section 8)
+   ``check_floorplan.tcl``         all 13 checks pass (section 8)
    Global route, not saved         no overflow on met1 to met5, 3.33 m of wire
    Cells in the spine              46,876 of 49,574, 88% of the cell area
    Cells elsewhere                 1,129 in the fabric strip, 626 in the SRAM

@@ -39,13 +39,13 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                   route
    corr_route_9   detailed      +0.635     0.000      +0.045     0           0          230,013     50.30   output buffers, slew repairs
                   route
-   trg_route_1    global route  -0.207     -1.280     -0.086     0           1,833      365,948     \-      top of the freeze, detailed route
-                                                                             at pass 11                     not converged
-   trg_route_2    global route  -0.315     -5.458     +0.005     0           605 in      \-          \-      target density 0.45, no antenna
+   trg_route_1    global route  -0.207     -1.280     -0.086     0           1,833 at   365,948     \-      top of the freeze, detailed route
+                                                                             pass 11                        not converged
+   trg_route_2    global route  -0.315     -5.458     +0.005     0           605 in     \-          \-      target density 0.45, no antenna
                                                                              round 1                        round after the detailed route
-   trg_route_3    detailed      +0.116     0.000      +0.002     0           0           \-          \-      top routed, 210 antenna nets left
-                  route                                                                                         to the ECO stage
-   trg_signoff_1  sign-off      -1.035     -89.156    +0.027     0           running     \-          \-      first full run of the top, flat
+   trg_route_3    detailed      +0.116     0.000      +0.002     0           0          \-          \-      top routed, 210 antenna nets left
+                  route                                                                                     to the ECO stage
+   trg_signoff_1  sign-off      -1.035     -89.156    +0.027     0           fails      \-          \-      first full run of the top, flat
                                                                                                             timing misses in the normalizers
    =============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 

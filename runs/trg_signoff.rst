@@ -42,6 +42,7 @@ The checks below failed. Each stands in ``signoff/pending`` with its figure.
    clocks       port_skew/func/ss_100C_1v60/clk      0.805 ns against 0.5 ns (ld_data registers)
    clocks       slew at tt_025C_1v80                 646 ps against 150 ps on 9 clock pins
    gatesim      synth, 9 of 12 runs                  fail from seed 3 (template 33 reported)
+   drc          gds/cells, 17 rule items             li.3 23,251, m1.7 13,898, m1.2 13,235 and more
    ===========  ===================================  ===============================================
 
 The first run also failed ``structure`` on the unread input ``htrans[0]``.
@@ -50,8 +51,16 @@ now listed under ``[[allow]]`` with that reason, and a partial run passed
 ``structure`` with it. The SRAMs' port 1 address pins are driven by one
 ``conb_1`` for all nine pins of each SRAM, which gives the 6.6 ns slew, and
 nets with several antenna diodes reach 2.99 ns. Bench, coverage, mutants,
-equivalence, placement, routing, grid, power and static drop passed. The
-drc check had not ended when this record was written.
+equivalence, placement, routing, grid, power and static drop passed.
+
+The drc check took 42 minutes. Its rule errors lie in the fabric strip
+below the south SRAM row and along the north edges of the south SRAMs, where
+the SRAM shapes that the merged GDS puts off their database positions
+overlap the cells, so the GDS merge of the mirrored SRAMs is the first fix.
+The run ended in SIGNOFF FAIL, with 21 checks passed, since the pending rows
+and the ``[[allow]]`` entry were written after it. Its figures are recorded
+in ``runs/signoff.csv`` by ``--record``. Levels stays open while the
+partition's run is OPEN.
 
 Flat timing
 ===========

@@ -37,7 +37,7 @@ estimates.
 | Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations; the top has 210 antenna nets (open) | corr_route_9, trg_route_3 |
 | Channels between partitions | at most 30 um | 10.12 um | trg_signoff_1 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.012%; top passes with ideal supplies on its met5 pins | corr_signoff_2, trg_signoff_1 |
-| DRC and LVS | none | partition 0 DRC, LVS clean; top LVS not compared (cells off position in the GDS, open), DRC not finished | corr_signoff_2, trg_signoff_1 |
+| DRC and LVS | none | partition 0 DRC, LVS clean; top fails both (12 cells, the SRAMs among them, off their positions in the merged GDS, and rule errors where the misplaced SRAM shapes overlap cells; open) | corr_signoff_2, trg_signoff_1 |
 | Trigger latency | at most 14 cycles | 13 cycles | trg_signoff_1 |
 | Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle | trg_signoff_1 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% | CI, commit 1682373 |
@@ -51,7 +51,9 @@ The design is not signed off. `signoff run` in full gives SIGNOFF OPEN on
 the partition (26 checks pass; electrical and mutants stand in
 `signoff/pending`). On the top the first full run (trg_signoff_1) passes
 timing, bench, coverage, mutants, equivalence, placement, routing, grid,
-power and static drop, and fails the checks listed in `signoff/pending`.
+power and static drop, and ends in SIGNOFF FAIL. Each failed check is now
+listed in `signoff/pending`, and the unread `htrans[0]` is allowed with its
+reason, but the run has not been repeated with them.
 The RTL is frozen (specification, section 9). What is open:
 
 - flat timing of both levels misses setup by 1.035 ns at ss_100C_1v60 on
@@ -60,8 +62,9 @@ The RTL is frozen (specification, section 9). What is open:
   and `u_corr1`, which the abstract views do not show ("Top sign-off runs");
 - the top's crossing entries, which name RTL paths that the final netlist
   renames (92 crossings unlisted);
-- the top's GDS places 12 cells away from their database positions, so LVS
-  does not compare, and the top's DRC has not finished a run;
+- the top's GDS places 12 cells, the mirrored SRAMs among them, away from
+  their database positions, so LVS does not compare and DRC finds rule
+  errors where the misplaced SRAM shapes overlap cells;
 - 210 antenna nets at the top, left by the route stage to the ECO stage;
 - slew at the top (SRAM port 1 address pins tied by one `conb_1` each, nets
   with several diodes), 48 input ports without a buffer, and clock skew
