@@ -57,6 +57,10 @@ The drc check took 42 minutes. Its rule errors lie in the fabric strip
 below the south SRAM row and along the north edges of the south SRAMs, where
 the SRAM shapes that the merged GDS puts off their database positions
 overlap the cells, so the GDS merge of the mirrored SRAMs is the first fix.
+Read back with KLayout, the merged GDS holds each SRAM as a mirror about the
+x axis at its DEF origin, without the macro's height of 416.54 um, so each
+SRAM lies one height below its place in the database (``u_sram_c1`` spans
+-300.8 to 115.8 um in y).
 The run ended in SIGNOFF FAIL, with 21 checks passed, since the pending rows
 and the ``[[allow]]`` entry were written after it. Its figures are recorded
 in ``runs/signoff.csv`` by ``--record``. Levels stays open while the
