@@ -198,8 +198,8 @@ ECO_OPENROAD = ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PART_OUT)/eco_patch.tcl OUT_
   THREADS=$(ECO_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
 $(ECO_PART_OUT)/6_final.odb: eco/functional_eco.tcl eco/functional_eco_repair.tcl \
-    eco/functional_eco_finish.tcl flow/common.tcl flow/report.tcl $(ECO_PART_OUT)/eco_patch.tcl \
-    $(ECO_BASE)/6_final.odb $(SDC_FILE)
+    eco/functional_eco_finish.tcl eco/eco_place.tcl flow/common.tcl flow/report.tcl \
+    $(ECO_PART_OUT)/eco_patch.tcl $(ECO_BASE)/6_final.odb $(SDC_FILE)
 	$(ECO_OPENROAD) eco/functional_eco.tcl > $(ECO_PART_OUT)/eco_1.log 2>&1
 	ECO_PASS=1 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_2_repair.log 2>&1
 	ECO_PASS=2 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_3_repair.log 2>&1

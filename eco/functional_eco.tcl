@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source eco/eco_place.tcl
 
 # The patch needs no timing. Constraints are read in the repair sessions,
 # since the SDC takes a register near the mean clock arrival as the port
@@ -419,16 +420,27 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
 }
 set core [$block getCoreArea]
+set targets {}
 foreach inst $eco_insts {
   if {![dict exists $placed [$inst getName]]} {
     error "new cell [$inst getName] has no placed neighbour"
   }
   lassign [dict get $placed [$inst getName]] x y
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y - $height / 2, [$core yMax] - $height))}]
+  lappend targets $inst [list $x $y]
 }
+
+set frozen [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_names [$inst getName]]} {
+    dict set frozen $inst 1
+  }
+}
+lassign [eco_place $block $targets $frozen] shifted worst worst_name
+puts "functional ECO: new cells placed in rows, $shifted frozen cells shifted, largest move $worst um ($worst_name)"
 
 # ------------------------------------------------------------------------------
 # Clock and scan of new registers
@@ -504,7 +516,8 @@ global_connect
 # Legalization of new cells
 # ------------------------------------------------------------------------------
 
-# Every frozen cell is locked, so that only new cells move.
+# The rows are legal already, so detailed_placement only checks them here.
+# Every frozen cell is locked, so that nothing else moves if it does act.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_names [$inst getName]]} {
@@ -518,12 +531,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set changed_cells {}
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![dict exists $cell_state $name] || [dict get $cell_state $name] ne $state} {
-    lappend changed_cells $name
+    dict set changed_cells $name 1
   }
 }
 set removed_cells 0
@@ -532,7 +545,7 @@ dict for {name state} $cell_state {
     incr removed_cells
   }
 }
-puts "functional ECO: [llength $changed_cells] cells new, resized or moved, $removed_cells removed"
+puts "functional ECO: [dict size $changed_cells] cells new, resized or moved, $removed_cells removed"
 
 # ------------------------------------------------------------------------------
 # Wires of changed nets
@@ -544,7 +557,14 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]} {
+  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} {
+      break
+    }
+    set touched [dict exists $changed_cells [[$iterm getInst] getName]]
+  }
+  if {$touched} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }

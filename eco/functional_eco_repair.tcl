@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/report.tcl
+source eco/eco_place.tcl
 
 # The repair runs twice on the patched database, each pass on the extraction
 # of the one before, so that the wires that the first pass routes again are
@@ -11,7 +12,7 @@ source flow/report.tcl
 set pass   $::env(ECO_PASS)
 set source [dict get {1 eco_1_route 2 eco_2_repair} $pass]
 set target [dict get {1 eco_2_repair 2 eco_3_repair} $pass]
-set before_drc [dict get {1 eco_1 2 eco_2} $pass]
+set before_drc [dict get {1 eco_1 2 eco_2_repair} $pass]
 
 read_db $out_dir/$source.odb
 read_timing
@@ -130,8 +131,27 @@ repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 # Legalization of new and resized cells
 # ------------------------------------------------------------------------------
 
-# Cells that repair left alone are locked, so that only the new and resized
-# ones move and the routed wires of the rest stay valid.
+# The new and resized cells go into row sites near where repair put them,
+# shifting a few neighbours where no gap is wide enough (eco_place.tcl).
+set targets {}
+set frozen [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {![dict exists $cell_state $name] || [lindex [dict get $cell_state $name] 0] ne [[$inst getMaster] getName]} {
+    lappend targets $inst [$inst getLocation]
+  } else {
+    dict set frozen $inst 1
+  }
+}
+lassign [eco_place $block $targets $frozen] shifted worst worst_name
+puts "functional ECO repair $pass: [expr {[llength $targets] / 2}] cells placed in rows, $shifted cells shifted, largest move $worst um ($worst_name)"
+
+# The rows are legal already, so detailed_placement only checks them. The
+# cells that repair left alone are locked, so that nothing else moves if it
+# does act and the routed wires of the rest stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -206,9 +226,15 @@ if {$unrouted > 0} {
   file copy $out_dir/$before_drc.drc.rpt $out_dir/$target.drc.rpt
 }
 
-# Diodes only, with every placed cell locked, as in the flow's ECO stage
+# Diodes only, with every placed cell locked, as in the flow's ECO stage.
+# Each round costs a detailed route of the whole partition (up to 25 minutes
+# on three threads), and the last pass checks every net anyway, so only the
+# last pass repairs antennas. The ratio margin gives diodes to nets just
+# under the limit as well, since the route after a round often takes them
+# over it.
+set max_rounds [expr {$pass == 2 ? 5 : 0}]
 set rounds 0
-while {[check_antennas -report_file $out_dir/${target}_$rounds.antenna.rpt] > 0 && $rounds < 4} {
+while {[check_antennas -report_file $out_dir/${target}_$rounds.antenna.rpt] > 0 && $rounds < $max_rounds} {
   incr rounds
   set locked {}
   foreach inst [$block getInsts] {
@@ -217,7 +243,7 @@ while {[check_antennas -report_file $out_dir/${target}_$rounds.antenna.rpt] > 0 
       lappend locked $inst
     }
   }
-  repair_antennas -diode_only -allow_congestion
+  repair_antennas -diode_only -allow_congestion -ratio_margin 30
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
