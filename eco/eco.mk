@@ -190,10 +190,10 @@ $(ECO_PART_OUT)/eco_patch.tcl: eco/functional_eco.py $(ECO_BASE)/1_synth.v $(ECO
 	python3 eco/functional_eco.py --liberty $(SLOW_LIB) --frozen $(ECO_BASE)/1_synth.v \
 	  --revised $(ECO_PART_OUT)/eco_1_synth.v --patch $@ --report $(ECO_PART_OUT)/eco_cones.rpt
 
-# The patch and its route run in one session, each of the two repair passes
-# with its route and antenna rounds in another, and the fill and views in a
-# last one. The sessions' output goes to their logs, since a Tcl error is
-# printed there and not to the -log file.
+# The patch and its route run in one session, each of the three repair
+# passes with its route in another (antenna rounds in the last), and the
+# fill and views in a last one. The sessions' output goes to their logs,
+# since a Tcl error is printed there and not to the -log file.
 ECO_OPENROAD = ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PART_OUT)/eco_patch.tcl OUT_DIR=$(ECO_PART_OUT) \
   THREADS=$(ECO_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
@@ -203,6 +203,7 @@ $(ECO_PART_OUT)/6_final.odb: eco/functional_eco.tcl eco/functional_eco_repair.tc
 	$(ECO_OPENROAD) eco/functional_eco.tcl > $(ECO_PART_OUT)/eco_1.log 2>&1
 	ECO_PASS=1 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_2_repair.log 2>&1
 	ECO_PASS=2 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_3_repair.log 2>&1
+	ECO_PASS=3 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_4_repair.log 2>&1
 	$(ECO_OPENROAD) eco/functional_eco_finish.tcl > $(ECO_PART_OUT)/eco.log 2>&1
 	cat $(ECO_PART_OUT)/eco.rpt
 

@@ -6,13 +6,16 @@ source flow/common.tcl
 source flow/report.tcl
 source eco/eco_place.tcl
 
-# The repair runs twice on the patched database, each pass on the extraction
-# of the one before, so that the wires that the first pass routes again are
-# judged with their real length.
+# The repair runs three times on the patched database, each pass on the
+# extraction of the one before, so that the wires that a pass routes again
+# are judged with their real length. Near the load bus corner the
+# incremental route detours rerouted nets to several times their length
+# (134 um to 862 um on one), and the next pass buffers them.
 set pass   $::env(ECO_PASS)
-set source [dict get {1 eco_1_route 2 eco_2_repair} $pass]
-set target [dict get {1 eco_2_repair 2 eco_3_repair} $pass]
-set before_drc [dict get {1 eco_1 2 eco_2_repair} $pass]
+set source [dict get {1 eco_1_route 2 eco_2_repair 3 eco_3_repair} $pass]
+set target [dict get {1 eco_2_repair 2 eco_3_repair 3 eco_4_repair} $pass]
+set before_drc [dict get {1 eco_1 2 eco_2_repair 3 eco_3_repair} $pass]
+set last_pass 3
 
 read_db $out_dir/$source.odb
 read_timing
@@ -232,7 +235,7 @@ if {$unrouted > 0} {
 # last pass repairs antennas. The ratio margin gives diodes to nets just
 # under the limit as well, since the route after a round often takes them
 # over it.
-set max_rounds [expr {$pass == 2 ? 5 : 0}]
+set max_rounds [expr {$pass == $last_pass ? 5 : 0}]
 set rounds 0
 while {[check_antennas -report_file $out_dir/${target}_$rounds.antenna.rpt] > 0 && $rounds < $max_rounds} {
   incr rounds
