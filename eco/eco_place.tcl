@@ -13,6 +13,7 @@
 set eco_shift_cost_um 10.0
 set eco_rows_around   4
 set eco_window_um     40.0
+set eco_shift_net_um  200.0
 
 proc eco_padding {inst} {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
@@ -21,9 +22,29 @@ proc eco_padding {inst} {
   return 0
 }
 
+# A shifted cell loses the wires of all its nets, and near the load bus
+# corner the incremental route took such nets to several times their length
+# (a port net from 100 um to 885 um). Cells on a port net, which repair
+# cannot buffer, or on a net longer than eco_shift_net_um stay where they
+# are.
 proc eco_pushable {inst} {
-  return [expr {[$inst getPlacementStatus] in {PLACED LOCKED}
-                && [[$inst getMaster] getType] ne "CORE_WELLTAP"}]
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $::eco_shift_net_um * 1000} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Each row entry is {left right inst pushable padding}, with the padding

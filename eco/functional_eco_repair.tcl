@@ -126,7 +126,13 @@ global_route -start_incremental
 # while the others keep their extracted parasitics, so the margins leave room
 # for the new wires. Buffer removal is left out because it would destroy
 # frozen cells under the incremental route.
+# Delay cells are kept from repair_design, which upsized a hold buffer on a
+# detoured net to buf_6 and so broke its hold by 0.073 ns. It buffers their
+# nets instead.
+set delay_cells [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dlygate*"]
+set_dont_touch $delay_cells
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+unset_dont_touch $delay_cells
 repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 
