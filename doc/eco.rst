@@ -424,3 +424,74 @@ threads of the bench builds (2 by default).
    eco-sim-frozen       the patched benches on the frozen RTL, which must fail
    eco-test             all of the above
    ===================  ========================================================
+
+9 Partition layout ECO
+======================
+
+9.1 Sessions
+------------
+
+``make DESIGN=pastor_corr eco-partition`` applies the revision to the signed
+partition database. The revised RTL is synthesized with the partition's own
+script, so that register names match the frozen netlist, and
+eco/functional_eco.py compares the register cones of the two netlists and
+writes the patch as a Tcl file. The patch is then applied in the OpenROAD
+sessions listed below, each reading the database that the one before wrote.
+
+.. table:: Sessions of the partition ECO
+
+   ===============================  ===========================================
+   Script                           Work
+   ===============================  ===========================================
+   eco/functional_eco.tcl           copies the new cones into the routed
+                                    database, adds the new registers to the
+                                    nearest scan chain, sweeps dead gates,
+                                    places the new cells and routes the changed
+                                    nets
+   eco/functional_eco_repair.tcl,   slew, setup and hold repair on the
+   passes 1 to 3                    extraction of the database before, row
+                                    placement of new and resized cells and a
+                                    route of the changed nets, with diode
+                                    rounds in pass 3 only
+   eco/functional_eco_finish.tcl    fill, views, extraction and the report of
+                                    changes against the frozen database
+   ===============================  ===========================================
+
+Every session reads the SDC with ``::clock_tree_built`` set, so that the port
+budgets are taken against the built tree as in the routed stages of the
+flow. ``ECO_PART_OUT`` names the output folder and ``ECO_THREADS`` the
+threads of each session. The GDS is streamed from the final DEF, and
+``eco-partition-config`` writes the folder's copy of the sign-off
+configuration.
+
+9.2 Placement of changed cells
+------------------------------
+
+The frozen rows are filled to about 50%, but their free sites lie in gaps of
+a few sites each, between taps 27.6 um apart. A new flip-flop or an upsized
+cell therefore rarely fits where it is wanted, and detailed_placement with
+the frozen cells locked carried such cells up to 262 um away. The
+procedure in eco/eco_place.tcl places every new or resized cell itself,
+widest first, into the row position with the lowest cost within 4 rows and
+40 um of its target, and doubles that window only when nothing fits. The
+cost is the cell's own move plus the shifts of the neighbours in its way,
+and each shifted frozen cell adds 10 um, so a free gap nearby is taken
+before any neighbour moves. Neighbours are shifted along their row, and a
+neighbour that meets a tap is put just past it. Taps and fixed cells never
+move. detailed_placement then runs with every other cell locked, as a check
+that finds the rows legal.
+
+A shifted neighbour loses the wires of all its nets, like every changed
+cell. Near the corner where the load bus enters, the incremental route can
+take such a net several times its length, so three repair passes are run
+and each buffers what the route before it stretched.
+
+9.3 Sign-off
+------------
+
+The ECO has its own configuration, signoff/pastor_corr_eco.toml, with the
+partition's limits, the revised synthesis as the reference for
+equivalence, and the patched sources for the benches. Its ``[frozen]``
+table compares the result with the signed database and keeps ports, pins,
+pin order and outline. The goal ``instances_changed`` (cells added, removed,
+resized and moved) must stay below 1,000.
