@@ -182,9 +182,13 @@ $(OUT)/6_1_cts.odb: flow/cts.tcl flow/common.tcl flow/report.tcl $(wildcard flow
     $(OUT)/settings.env
 	$(call stage,$(OPENROAD) -log $(OUT)/6_1_cts.log flow/cts.tcl > /dev/null)
 
-$(OUT)/6_2_1_grt.odb: flow/global_route.tcl flow/common.tcl flow/report.tcl \
+# A level with a slew repair of its own on the routed estimate runs it in the
+# same stage, after the stage's own script.
+GRT_HOOK := $(wildcard flow/$(DESIGN)/global_route_slew.tcl)
+$(OUT)/6_2_1_grt.odb: flow/global_route.tcl flow/common.tcl flow/report.tcl $(GRT_HOOK) \
     flow/$(DESIGN)/route_layers.tcl $(OUT)/6_1_cts.odb $(SDC_FILE) $(OUT)/settings.env
-	$(call stage,$(OPENROAD) -log $(OUT)/6_2_1_grt.log flow/global_route.tcl > /dev/null)
+	$(call stage,$(OPENROAD) -log $(OUT)/6_2_1_grt.log flow/global_route.tcl > /dev/null \
+	  $(if $(GRT_HOOK),&& $(OPENROAD) -log $(OUT)/6_2_1_grt_slew.log $(GRT_HOOK) > /dev/null))
 
 # A level with antenna rounds of its own on the routed database runs them in
 # the same stage, after the detailed route.

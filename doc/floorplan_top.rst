@@ -443,12 +443,11 @@ across, and each further group gets a copy of the driver on the same input
 net, at the same level. The drivers ahead of the copies are then checked
 against the same slew limit again.
 
-The clock nets are routed on met4 and met5, which the spine leaves almost
-free, and the estimates use the same layers. The taps are balanced first on
-placement estimates and then on two global routes of the placed design,
-since on met3 and met4 the routed spine taps came out up to 0.9 ns after
-the SRAM side's. The figures of sections 9.1 and 9.3 are of the tree before
-these changes (trg_route_5).
+The clock nets are routed on met3 to met5, and the estimates use the same
+layers. The taps are balanced first on placement estimates and then on two
+global routes of the placed design, since on placement estimates alone the
+routed spine taps came out up to 0.9 ns after the SRAM side's. The figures
+of sections 9.1 and 9.3 are of the tree before these changes (trg_route_5).
 
 The fabric clock enters at the ``hclk`` pin on the south edge. Its root buffer
 drives one tap for the fabric strip's registers, with a tree from the tree

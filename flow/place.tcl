@@ -88,16 +88,15 @@ if {$design eq "pastor_trg"} {
 # ------------------------------------------------------------------------------
 
 # At the top, the load bus, window and result nets cross up to a millimetre of
-# the spine and the SRAM band. With a repeater every 600 um, 154 of them still
-# broke the 0.75 ns slew limit on the routed top at ss_100C_1v60 (up to
-# 1.17 ns): buf_4 repeaters 300 to 590 um apart drove routes of up to 2.3
-# times that length, since the nets detour round the crowded spine (net22029:
-# 487 um apart, 1,099 um routed, 0.27 pF). A repeater every 300 um leaves
-# such a detour within the limit, and shorter wires on one layer also keep
-# the antenna ratio at each gate lower.
+# the spine and the SRAM band, and get a repeater every 600 um. At 300 um the
+# 2,000 further repeaters gathered in the full rows under the partitions'
+# pins (up to 14 in a 20 um bin), and the detailed route took over four
+# hours there (runs trg_route_6 and trg_route_7). The slews of the detours
+# round the spine are repaired on the global route instead
+# (global_route_slew.tcl in the level's folder).
 estimate_parasitics -placement
 if {$design eq "pastor_trg"} {
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 300
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
 } else {
   repair_design -slew_margin 10 -cap_margin 10
 }

@@ -27,14 +27,15 @@ set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set clock_slew_limit 0.18
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 
-# Clock wires run on met4 and met5 at the top (route_layers.tcl). On met3
-# and met4 the spine's clock nets came out up to 0.85 ns slower when routed
-# than on placement estimates, against 0.1 ns on the SRAM side, because the
-# spine's lower layers are full and its clock routes detoured and coupled
-# there. The spine leaves met5 almost free, and the estimates take the same
-# layers.
+# Clock wires run on met3 to met5, as on the other levels. On placement
+# estimates the spine's routed clock nets came out up to 0.85 ns slower than
+# estimated, against 0.1 ns on the SRAM side, because the spine's lower
+# layers are full and its clock routes detoured and coupled there. The
+# estimates therefore take the layers that the routes use, and the taps are
+# balanced again below on global routes, whose parasitics include the
+# detours.
 foreach corner {slow fast} {
-  set_wire_rc -corner $corner -clock -layers {met4 met5}
+  set_wire_rc -corner $corner -clock -layers {met3 met4 met5}
 }
 
 repair_clock_inverters

@@ -17,6 +17,3 @@ foreach {layer adjustment} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Clock nets stay on met4 and met5, which the spine leaves almost free (see
-# the clock tree script).
-set_routing_layers -signal met1-met5 -clock met4-met5
