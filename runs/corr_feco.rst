@@ -173,3 +173,150 @@ figures, equivalence, DRC, antenna and LVS verdicts are not known. The
 ``[frozen]`` table of ``signoff/pastor_corr_eco.toml`` keeps only the kinds
 that corr_feco_1 showed to hold (ports, pins, pin order and outline).
 Placement and the clock tree were not tried with ``except`` lists.
+
+Run corr_feco_3
+===============
+
+1 Cause
+-------
+
+The slews that corr_feco_2 left came from its legalization. The frozen rows
+hold 48% logic, but their free sites lie in gaps of a few sites between
+cells, and a tap stands every 27.6 um in each row. A new or upsized
+flip-flop (10 to 11 um wide) finds no gap wide enough near its place, so
+detailed_placement with the frozen cells locked carried it to the nearest
+gap that was. Run again on the repair database of corr_feco_2, the pass
+moved its 56 resized and 28 new cells as follows.
+
+::
+
+    load_data[1]_reg    sdfxtp_2  resized  262.6 um  (11.50, 40.80) to (4.60, 296.48)
+    load_data[3]_reg    sdfxtp_4  resized  255.6 um  (33.12, 13.60) to (60.26, 242.08)
+    load_data[34]_reg   sdfxtp_2  resized  236.1 um  (60.72, 35.36) to (239.66, 92.48)
+
+The upsized load bus registers moved furthest, often into places that other
+resized registers had left, and their new wires are the long ones behind
+the repair.
+
+Once the cells stayed near their places, a second cause showed. The
+incremental global route of the ECO sessions finishes with congestion
+(GRT-0115) near the corner where the load bus enters, and it takes some of
+the nets that lose their wires to several times their length. The routed
+lengths of two such nets are listed below.
+
+.. table:: Routed length of detoured nets
+
+   ===============  ==========  ==========  =====================================
+   Net              Frozen      Rerouted    Cause of the reroute
+   ===============  ==========  ==========  =====================================
+   net5749          134 um      862 um      hold5755 shifted 5.5 um
+   ld_data[66]      100 um      885 um      hold5637 shifted 6.9 um
+   ===============  ==========  ==========  =====================================
+
+On net5749 this gave 0.18 pF in place of 0.03 pF and 2.70 ns of slew at
+``window[15]_reg/D``. repair_design then upsized hold5755 to ``buf_6`` and
+broke its hold by 0.073 ns, and the port net ld_data[66] kept 1.43 ns of
+slew, since repair does not buffer a net that a port drives.
+
+2 Fix
+-----
+
+eco/eco_place.tcl now places every new and resized cell itself, widest
+first, into the row position of lowest cost within 4 rows and 40 um of its
+target. The cost is the cell's own move plus the shifts of the neighbours in
+its way, with 10 um added for each shifted frozen cell. Neighbours move
+along their row and a neighbour that meets a tap goes just past it. Taps,
+fixed cells, cells on a port net and cells on a net over 200 um are never
+shifted. detailed_placement still runs afterwards with the unchanged cells
+locked, and found nothing to move. The patch session places its new cells
+the same way and now routes the nets of the cells it shifts.
+
+Judged on the repair database of corr_feco_2 before routing, with the same
+repair and placement estimates for every net, the two legalizations compare
+as below.
+
+.. table:: Legalization of the repair pass of corr_feco_2
+
+   ============================  ==============  ==============
+   Figure                        locked DPL      row placement
+   ============================  ==============  ==============
+   largest move (um)             262.6           56.5
+   frozen cells shifted          0               51
+   slew violations               18              0
+   setup WNS at ss (ns)          +0.657          +0.657
+   hold WNS at ff (ns)           +0.045          +0.045
+   ============================  ==============  ==============
+
+For the detours, the repair runs three passes, each on the extraction of the
+one before, so that a later pass buffers the nets that the route before it
+stretched. Delay cells are kept from repair_design, which must buffer their
+nets instead of upsizing them. Antenna rounds run only in the last pass,
+with a ratio margin of 30, since each round is a detailed route of the whole
+partition. The second pass also takes the route report of the first, which
+it looked for under a wrong name.
+
+3 Results
+---------
+
+``make DESIGN=pastor_corr eco-partition`` ran on 3 threads into a scratch
+folder with the scripts of commit 8ad0a69 (antenna rounds limited to two at
+commit c7453eb, before the last pass started) and the sources of the same
+commit, with no step by hand. The patch session placed its 204 new cells
+with 70 frozen cells shifted and a largest move of 98.1 um (against 155 um
+before), and its route already met setup and hold. The figures below are
+the ECO's own, from the extraction of each database with both corners
+loaded.
+
+.. table:: Figures of corr_feco_2 and corr_feco_3
+
+   ========================  ==============  ==============  ==============  ==============
+   Figure                    corr_feco_2,    corr_feco_3,    corr_feco_3,    corr_feco_3,
+                             repair pass 1   patched         repair pass 1   repair pass 2
+   ========================  ==============  ==============  ==============  ==============
+   setup WNS at ss (ns)      +0.368          +0.365          +0.359          +0.364
+   setup TNS at ss (ns)      0.000           0.000           0.000           0.000
+   setup WNS at ff (ns)      +1.665          +1.664          +1.662          +1.663
+   hold WNS at ss (ns)       +0.178          +0.305          +0.299          +0.313
+   hold WNS at ff (ns)       +0.010          +0.034          +0.048          +0.051
+   slew violations (pins)    89              110             118             46
+   capacitance violations    1               20              8               1
+   antenna nets              1               13              16              19
+   route violations          0               0               0               0
+   instances                 37,257          37,128          37,138          37,141
+   largest move (um)         262.6           98.1            95.9            171.6
+   frozen cells shifted      \-              70              39              55
+   nets routed               213             483             298             248
+   ========================  ==============  ==============  ==============  ==============
+
+The first pass resized 47 cells, most of them load bus registers, and added
+2 slew and 8 hold buffers, yet its slews rose from 110 to 118 pins. The
+resized registers sit in the load bus corner, and the route took their nets
+and those of the shifted neighbours round the congestion there. The worst
+pins after the first pass were these.
+
+::
+
+    place5248/A                             0.75    3.09   -2.34 (VIOLATED)
+    load_data[150]_reg/Q                    0.75    3.08   -2.33 (VIOLATED)
+    g_lane[14].u_lane.shadow_upper[4]_reg/D    0.75    2.58   -1.83 (VIOLATED)
+
+The second pass buffered most of them and left 46 pins (worst 1.52 ns at
+``eco_23924_/X``). Its largest move, 171.6 um for ``load_data[1]_reg``,
+comes from the rule that keeps cells on port nets and long nets in place,
+which left no row near that register with room. Each detailed route took 10
+to 16 minutes and converged from about 3,000 violations to 0, the second
+pass's after 34 iterations.
+
+4 Open
+------
+
+The layout is not closed. At the time of this record the third pass was
+running, so its figures, the fill, the GDS and ``signoff run`` on
+corr_feco_3 are not known, and the ``[frozen]`` figures, equivalence, DRC,
+antenna and LVS verdicts of the ECO are still open. The 46 slew pins after
+the second pass come from the incremental route's detours in the load bus
+corner, which a later pass can buffer but not prevent. Two antenna rounds
+in the last pass may not clear every net (corr_feco_2 needed four rounds to
+get from 38 nets to 1). The rule that keeps cells on port nets and on nets
+over 200 um in place trades shorter reroutes for longer moves of the cells
+that need room, and was not compared with the plain rule on a full run.
