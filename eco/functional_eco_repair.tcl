@@ -238,10 +238,10 @@ if {$unrouted > 0} {
 # Diodes only, with every placed cell locked, as in the flow's ECO stage.
 # Each round costs a detailed route of the whole partition (10 to 25 minutes
 # on three threads), and the last pass checks every net anyway, so only the
-# last pass repairs antennas, in two rounds at most. The ratio margin gives diodes to nets just
+# last pass repairs antennas. The ratio margin gives diodes to nets just
 # under the limit as well, since the route after a round often takes them
 # over it.
-set max_rounds [expr {$pass == $last_pass ? 2 : 0}]
+set max_rounds [expr {$pass == $last_pass ? 5 : 0}]
 set rounds 0
 while {[check_antennas -report_file $out_dir/${target}_$rounds.antenna.rpt] > 0 && $rounds < $max_rounds} {
   incr rounds

@@ -259,9 +259,8 @@ it looked for under a wrong name.
 ---------
 
 ``make DESIGN=pastor_corr eco-partition`` ran on 3 threads into a scratch
-folder with the scripts of commit 8ad0a69 (antenna rounds limited to two at
-commit c7453eb, before the last pass started) and the sources of the same
-commit, with no step by hand. The patch session placed its 204 new cells
+folder with the scripts and sources of commit 8ad0a69, with no step by
+hand. It stopped after the second repair pass (section 4). The patch session placed its 204 new cells
 with 70 frozen cells shifted and a largest move of 98.1 um (against 155 um
 before), and its route already met setup and hold. The figures below are
 the ECO's own, from the extraction of each database with both corners
@@ -310,13 +309,26 @@ pass's after 34 iterations.
 4 Open
 ------
 
-The layout is not closed. At the time of this record the third pass was
-running, so its figures, the fill, the GDS and ``signoff run`` on
-corr_feco_3 are not known, and the ``[frozen]`` figures, equivalence, DRC,
-antenna and LVS verdicts of the ECO are still open. The 46 slew pins after
-the second pass come from the incremental route's detours in the load bus
-corner, which a later pass can buffer but not prevent. Two antenna rounds
-in the last pass may not clear every net (corr_feco_2 needed four rounds to
-get from 38 nets to 1). The rule that keeps cells on port nets and on nets
-over 200 um in place trades shorter reroutes for longer moves of the cells
-that need room, and was not compared with the plain rule on a full run.
+The run did not finish. The second pass wrote its database, extraction and
+report, and then stopped on its last line.
+
+::
+
+    Error: functional_eco_repair.tcl, 311 invalid command name
+    "/var/cache/pastor/build/pastor_corr_eco/eco_3_repair.rpt]"
+
+The script had been edited while that session ran (commit c7453eb, which
+changed the antenna rounds and the length of a comment), and the session
+read the rest of the file at shifted offsets. The edit was taken back, so
+the scripts are those of commit 8ad0a69 again, and no ECO script may be
+edited while make runs. The third pass, the fill, the GDS and ``signoff run``
+were therefore not reached, and the ``[frozen]`` figures, equivalence, DRC,
+antenna and LVS verdicts of the ECO are not known. A clean run of the
+target takes about two and a half hours on three threads.
+
+The 46 slew pins after the second pass come from the incremental route's
+detours in the load bus corner, which a later pass can buffer but not
+prevent, and 19 antenna nets wait for the last pass. The rule that keeps
+cells on port nets and on nets over 200 um in place trades shorter reroutes
+for longer moves of the cells that need room, and was not compared with the
+plain rule on a full run.

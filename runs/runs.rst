@@ -83,7 +83,7 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_route_6     global        -0.555     -77.778    +0.007     0           466 at     \-          \-      300 um repeaters, clocks on met4 and
                    route                                                      pass 21                        met5, tap balance on a global route
    corr_feco_3     functional    +0.364     0.000      +0.051     \-          0          \-          \-      ECO cells placed in rows, route
-                   ECO                                                                                       detours leave 46 slews at pass 2
+                   ECO                                                                                       detours, 46 slews, stopped at pass 2
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement
