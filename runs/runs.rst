@@ -84,6 +84,10 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    route                                                      pass 21                        met5, tap balance on a global route
    corr_feco_3     functional    +0.364     0.000      +0.051     \-          0          \-          \-      ECO cells placed in rows, route
                    ECO                                                                                       detours, 46 slews, stopped at pass 2
+   trg_route_7     detailed      \-         \-         \-         0           1,459 at   \-          \-      clocks back on met3 to met5, route as
+                   route                                                      pass 14                        slow, stopped: 300 um repeaters cause
+   trg_route_8     detailed      +0.087     0.000      +0.044     0           0          \-          \-      600 um repeaters, slew repair on a
+                   route                                                                                     global route, 1,022 slew pins routed
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

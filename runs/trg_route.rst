@@ -365,3 +365,100 @@ met1 and met2 shorts, and each pass took 10 to 15 minutes. Its antenna
 rounds, the routed figures and a sign-off run had not been reached when
 this record was written. The layout of trg_route_5 therefore stays the
 top's recorded one.
+
+Repeater spacing and slew repair on the global route
+====================================================
+
+Run trg_route_7
+---------------
+
+Run trg_route_7 rebuilt the top from the tree at commit 9b326d1 with one
+change, the clock nets back on met3 to met5 (12 threads). Its detailed route
+fell as slowly as that of trg_route_6, so the clock layers were not the
+cause. It was stopped after 14 passes and 100 minutes at 1,459 violations,
+with single passes of over 40 minutes running on two cores.
+
+.. table:: Detailed route violations by pass
+
+   ======  ===========  ===========  ===========  ===========
+   Pass    trg_route_4  trg_route_6  trg_route_7  trg_route_8
+   ======  ===========  ===========  ===========  ===========
+   0       55,970       69,293       68,132       58,713
+   3       11,447       23,915       25,762       13,425
+   5       2,422        12,884       12,464       3,831
+   9       \-           5,590        5,913        747
+   13      \-           1,288        1,459        68
+   21      \-           466          \-           0
+   ======  ===========  ===========  ===========  ===========
+
+Cause
+-----
+
+The 300 um rule added about 2,000 repeaters (3,085 ``wire`` and 226
+``max_length`` cells against 1,103 and 77 at 600 um). Many of them stand in
+the rows under the partitions' pins, which the pin buffers and diodes
+already fill: eight 20 um bins there hold 10 to 14 repeaters each at 80% to
+100% of their area, against none with 10 at 600 um. The router's slow passes
+are met1 and met2 shorts, the pattern of those rows in trg_route_1.
+
+The post-diode slew repair of the global-route stage runs on placement
+estimates, since the routed estimate stops on EST-0104 in the session that
+added the diodes. A probe in a session of its own found that the routed
+estimate works there: on the global route of the placed top with 600 um
+repeaters, 565 pins were over the limit and ``repair_design`` left 54.
+
+Changes (commit 907ef1a)
+------------------------
+
+- Repeaters every 600 um again.
+- A slew repair of the top in the global-route stage, in a session after the
+  stage's own script (``flow/pastor_trg/global_route_slew.tcl``). It routes
+  the nets again, repairs slews on the routed estimate, legalizes, runs the
+  antenna repair and writes the stage's database.
+
+Run trg_route_8
+---------------
+
+Run trg_route_8 built the top from placement at commit 907ef1a, less
+comments (placement on 4 threads, the tree on 4, global and detailed route
+on 8), in a scratch folder. Placement and the tree at the commit's comments
+on 12 threads gave byte-identical databases.
+
+.. table:: Stage figures of trg_route_5 and trg_route_8
+
+   ====================================  ===============  ===============
+   Figure                                trg_route_5      trg_route_8
+   ====================================  ===============  ===============
+   Setup WNS at the tree, ss             +0.195 ns        +0.073 ns
+   Diodes of the stage's antenna repair  2,899            3,041
+   Slew pins on the routed estimate,     \-               565 (87 not
+   before the slew repair                                 diodes)
+   Slew repair                           \-               250 resized,
+                                                          80 buffers
+   Diodes added after the slew repair    \-               1,850
+   Slew pins at global route, final      \-               357 (48)
+   Detailed route passes, violations     22, 0            21, 0
+   Setup WNS routed, ss                  +0.079 ns        +0.087 ns
+   Hold WNS routed, ff                   +0.019 ns        +0.044 ns
+   Slew pins routed, ss                  1,305            1,022 (271)
+   Antenna nets after the route          182              147
+   ====================================  ===============  ===============
+
+Figures in parentheses count the pins that are not diodes. The detailed
+route converged as trg_route_4 did, in 21 passes and about 75 minutes on 8
+threads, so the 300 um repeaters were the cause of the slow routes. The
+first diode round on the routed top inserted 354 diodes and left 16 nets,
+and the second inserted 72 and left 10. Each round's detailed route took
+15 to 25 minutes, since the router's first passes rerun over the whole top.
+
+The slew repair works on its own estimate but does not hold. Its session
+routes the nets again, and on the new routes the antenna repair that follows
+adds 1,850 diodes to the 3,041 already placed, so nets into the partitions'
+load bus pins carry 10 to 26 diodes each (``u_corr0/ld_data[149]`` at 1.37
+ns routed). A probe traced 91 of the nets over the limit on the routed top:
+64 end at a partition pin, and 73 are driven by a ``buf_4`` or ``buf_6``
+buffer named ``place``. The partition's abstract gives each input pin a gate
+area of 0.06 um2, so a long net into it needs many diodes. The next change is to
+repair slews after the last diodes, on a route that the antenna repair does
+not redo, and to give the long nets into partition pins a buffer at the pin,
+as the partition's outputs have.

@@ -68,13 +68,17 @@ ff_n40C_1v95, and fails on the result budget and on one input port's hold
   designed clock tree (top floorplan, section 9) matches the four partitions
   within 0.16 ns and holds every clock pin under 150 ps, but on the routed
   wires its spine taps arrive up to 0.9 ns after those of the SRAM side;
-- the fixes for these three (commit 4856c99: repeaters every 300 um, clock
-  nets on met4 and met5, the tap balance repeated on a global route, diode
-  rounds on the routed top) are in the flow, and their rebuild (trg_route_6)
-  was still in its detailed route, at 466 violations after 21 passes, when
-  this status was written (run record "Top clock tree and routing", section "Spine clocks,
-  detours and antenna rounds"). `make` at this commit therefore builds that
-  top, and the figures above are those of trg_route_5;
+- repeaters every 300 um slowed the top's detailed route to over four hours
+  (trg_route_6 and trg_route_7), so the flow is back at 600 um and repairs
+  slews on a fresh global route instead (commit 907ef1a). Its rebuild
+  (trg_route_8) routed clean in 21 passes with setup +0.087 ns and hold
+  +0.044 ns, but still holds 1,022 slew pins at ss_100C_1v60, on nets into
+  the partitions' load bus pins that the antenna repair after the slew
+  repair loaded with up to 26 diodes, and went on to diode rounds on the
+  routed top (147 nets, then 16, then 10). `make` at this commit builds
+  that top; the figures above are those of trg_route_5 until it is signed
+  off (run record "Top clock tree and routing", section "Repeater spacing
+  and slew repair on the global route");
 - the top's ECO stage (`flow/eco.tcl`, `make DESIGN=pastor_trg eco`) routes
   only what it changes, but with about 620 repaired nets its detailed route
   still held 20 violations on met4 and met5 after 100 minutes (trg_eco_5),
