@@ -96,7 +96,9 @@ report_checks -path_delay max -to [all_outputs] -digits 3
 
 # A routed view without wires would be fast by the whole wire delay.
 if {$routed} {
-  set tree_net [get_full_name [get_nets -of_objects [get_pins clkbuf_0_clk_regs/X]]]
+  set root_pin [lindex [get_pins -of_objects [get_nets clk] -filter "direction == input"] 0]
+  set root_output [get_pins -of_objects [get_cells -of_objects $root_pin] -filter "direction == output"]
+  set tree_net [get_full_name [get_nets -of_objects $root_output]]
   sta::redirect_string_begin
   report_net -digits 4 $tree_net
   set net_report [sta::redirect_string_end]
