@@ -88,6 +88,8 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    route                                                      pass 14                        slow, stopped: 300 um repeaters cause
    trg_route_8     detailed      +0.087     0.000      +0.044     0           0          \-          \-      600 um repeaters, slew repair on a
                    route                                                                                     global route, 1,022 slew pins routed
+   trg_signoff_6   sign-off      +0.291     0.000      +0.046     0           0          \-          \-      trg_route_8, SIGNOFF OPEN: 6 antenna
+                                                                                                             nets, 1,010 slew pins, skew 0.715 ns
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

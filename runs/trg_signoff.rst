@@ -280,3 +280,34 @@ testbench's run (corr_signoff_5), where the system testbench had given 15.18
 mW. The project's own scripts ran on these layouts afterwards (flat timing,
 the measurement, the scan shift and four-state runs, each with its bad
 input); their results are in the README.
+
+Fourth run
+==========
+
+Run trg_signoff_6 judges the top of trg_route_8 (commit 907ef1a, finished
+at commit 4806a69 on the views of corr_signoff_5) with 12 jobs and
+``--record``, against the pending rows of trg_signoff_5. It gave SIGNOFF
+OPEN with 27 checks passed and antenna, clocks and electrical open, the same
+classes as before with smaller figures. ``signoff/pending`` now gives its
+figures.
+
+.. table:: Top figures of trg_signoff_4/5 and trg_signoff_6
+
+   ===================================  ====================  ====================
+   Figure                               trg_signoff_4/5       trg_signoff_6
+   ===================================  ====================  ====================
+   Setup WNS func, ss / tt / ff         +0.075 / +2.595 /     +0.291 / +2.502 /
+                                        +3.185 ns             +3.135 ns
+   Hold WNS func, ss / tt / ff          +0.133 / +0.034 /     +0.220 / +0.091 /
+                                        +0.018 ns             +0.046 ns
+   Setup WNS shift, ss / tt / ff        +9.339 / +11.224 /    +9.518 / +11.341 /
+                                        +11.998 ns            +12.063 ns
+   Slew pins over 0.75 ns, ss / tt      1,305 / 1             1,010 / 9
+   Antenna nets                         182                   6
+   Port skew at clk, ss                 0.783 ns              0.715 ns
+   Power (partitions at their own run)  200.07 mW             200.37 mW
+   DRC, LVS, crossings, gatesim         pass                  pass
+   ===================================  ====================  ====================
+
+Flat timing, the measurement, scan shift and four-state runs were not run
+on this layout.

@@ -71,14 +71,18 @@ ff_n40C_1v95, and fails on the result budget and on one input port's hold
 - repeaters every 300 um slowed the top's detailed route to over four hours
   (trg_route_6 and trg_route_7), so the flow is back at 600 um and repairs
   slews on a fresh global route instead (commit 907ef1a). Its rebuild
-  (trg_route_8) routed clean in 21 passes with setup +0.087 ns and hold
-  +0.044 ns, but still holds 1,022 slew pins at ss_100C_1v60, on nets into
-  the partitions' load bus pins that the antenna repair after the slew
-  repair loaded with up to 26 diodes, and went on to diode rounds on the
-  routed top (147 nets, then 16, then 10). `make` at this commit builds
-  that top; the figures above are those of trg_route_5 until it is signed
-  off (run record "Top clock tree and routing", section "Repeater spacing
-  and slew repair on the global route");
+  (trg_route_8) routed clean in 21 passes, and three diode rounds on the
+  routed top took its antenna nets from 147 to 6. Its sign-off
+  (trg_signoff_6, at commit 4806a69) gives SIGNOFF OPEN with 27 checks
+  passed, setup +0.291 ns at ss_100C_1v60 and hold +0.046 ns at
+  ff_n40C_1v95, and three classes open: 6 antenna nets, 1,010 slew pins at
+  ss_100C_1v60 (on nets into the partitions' load bus pins with up to 26
+  diodes, which the antenna repair after the slew repair added) and port
+  skew 0.715 ns. `make` at this commit builds that top. The table above
+  still gives trg_route_5's figures, and flat timing, the measurement and
+  the scan runs have not been run on trg_route_8 (run records "Top clock
+  tree and routing", section "Repeater spacing and slew repair on the global
+  route", and "Top sign-off runs", section "Fourth run");
 - the top's ECO stage (`flow/eco.tcl`, `make DESIGN=pastor_trg eco`) routes
   only what it changes, but with about 620 repaired nets its detailed route
   still held 20 violations on met4 and met5 after 100 minutes (trg_eco_5),
