@@ -190,15 +190,25 @@ $(OUT)/6_2_1_grt.odb: flow/global_route.tcl flow/common.tcl flow/report.tcl $(GR
 	$(call stage,$(OPENROAD) -log $(OUT)/6_2_1_grt.log flow/global_route.tcl > /dev/null \
 	  $(if $(GRT_HOOK),&& $(OPENROAD) -log $(OUT)/6_2_1_grt_slew.log $(GRT_HOOK) > /dev/null))
 
-# A level with antenna rounds of its own on the routed database runs them in
-# the same stage, after the detailed route. The detailed route is kept apart
-# first, since a failed round would otherwise take it with the stage's output.
-ROUTE_HOOK := $(wildcard flow/$(DESIGN)/route_antennas.tcl)
-$(OUT)/6_2_route.odb: flow/route.tcl flow/common.tcl flow/report.tcl $(ROUTE_HOOK) $(OUT)/6_2_1_grt.odb \
+# A level with antenna rounds of its own on the routed database runs them
+# after the detailed route, which is a stage of its own (6_2_route_detailed),
+# so that new rounds start from the kept route and a failed round cannot take
+# the route with it. Each round runs in a session of its own.
+ROUTE_HOOK := $(wildcard flow/$(DESIGN)/route_antennas.sh)
+ifeq ($(ROUTE_HOOK),)
+$(OUT)/6_2_route.odb: flow/route.tcl flow/common.tcl flow/report.tcl $(OUT)/6_2_1_grt.odb \
+    $(SDC_FILE) $(OUT)/settings.env
+	$(call stage,$(OPENROAD) -log $(OUT)/6_2_route.log flow/route.tcl > /dev/null)
+else
+$(OUT)/6_2_route_detailed.odb: flow/route.tcl flow/common.tcl flow/report.tcl $(OUT)/6_2_1_grt.odb \
     $(SDC_FILE) $(OUT)/settings.env
 	$(call stage,$(OPENROAD) -log $(OUT)/6_2_route.log flow/route.tcl > /dev/null \
-	  $(if $(ROUTE_HOOK),&& cp $@ $(OUT)/6_2_route_detailed.odb \
-	  && $(OPENROAD) -log $(OUT)/6_2_route_antennas.log $(ROUTE_HOOK) > /dev/null))
+	  && mv $(OUT)/6_2_route.odb $@)
+
+$(OUT)/6_2_route.odb: $(ROUTE_HOOK) flow/$(DESIGN)/route_antennas.tcl flow/common.tcl \
+    flow/report.tcl $(OUT)/6_2_route_detailed.odb $(SDC_FILE) $(OUT)/settings.env
+	$(call stage,OPENROAD="$(OPENROAD)" $(ROUTE_HOOK))
+endif
 
 # Electrical, timing and antenna repair on the routed database, in two
 # passes. Each reads the SPEF files that come with its input database.
