@@ -32,7 +32,7 @@ detailed_route {*}$route_args
 # What the diodes of the global route did not cure is repaired on the routed
 # wires: diodes are added and the router runs again, up to five rounds. The
 # top has no round here: its own rounds follow in the same stage
-# (route_antennas.sh in its folder), with every cell locked, so that the new
+# (route_antennas.tcl in its folder), with every cell locked, so that the new
 # wires stay near the sinks.
 set antenna_rounds [dict get {pastor_corr 5 pastor_trg 0} $design]
 set rounds 0
