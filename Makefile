@@ -72,7 +72,7 @@ MAX_LAYER    := met5
 SCAN_CHAINS  := clk:24:6 hclk:30:2
 PLACE_DENSITY := 0.45
 LEVEL_THREADS := 12
-FINAL_SOURCE  := 6_2_route
+FINAL_SOURCE  := 6_3_eco
 else
 $(error DESIGN must be pastor_corr or pastor_trg)
 endif
@@ -210,17 +210,22 @@ $(OUT)/6_2_route.odb: $(ROUTE_HOOK) flow/$(DESIGN)/route_antennas.tcl flow/commo
 	$(call stage,OPENROAD="$(OPENROAD)" $(ROUTE_HOOK))
 endif
 
-# Electrical, timing and antenna repair on the routed database, in two
-# passes. Each reads the SPEF files that come with its input database.
+# Electrical, timing and antenna repair on the routed database. The partition
+# runs two passes, each on the SPEF files that come with its input database.
+# The top runs a stage of its own in one session: its port taps are balanced
+# on the routed parasitics, and hold is repaired.
+ifeq ($(DESIGN),pastor_trg)
+$(OUT)/6_3_eco.odb: flow/pastor_trg/eco.tcl flow/common.tcl flow/report.tcl $(OUT)/6_2_route.odb \
+    $(SDC_FILE) $(MACRO_LIBS) $(OUT)/settings.env
+	$(call stage,$(OPENROAD) -log $(OUT)/6_3_eco.log flow/pastor_trg/eco.tcl > /dev/null)
+else
 $(OUT)/6_3_eco.odb: flow/eco.tcl flow/common.tcl flow/report.tcl $(OUT)/6_2_route.odb \
     $(SDC_FILE) $(MACRO_LIBS) $(OUT)/settings.env
 	$(call stage,ECO_PASS=1 $(OPENROAD) -log $(OUT)/6_3_eco_1.log flow/eco.tcl > /dev/null && \
 	  ECO_PASS=2 $(OPENROAD) -log $(OUT)/6_3_eco.log flow/eco.tcl > /dev/null)
+endif
 
-# The final database and its GDS are the names that sign-off reads. The top
-# is finished from its route stage: its ECO stage (make DESIGN=pastor_trg eco)
-# routes only the nets that it changes, but with about 620 of them the
-# detailed route still held 20 violations after 100 minutes.
+# The final database and its GDS are the names that sign-off reads.
 export FINAL_SOURCE
 $(OUT)/6_final.odb: flow/finish.tcl flow/common.tcl $(OUT)/$(FINAL_SOURCE).odb $(SDC_FILE) \
     $(OUT)/settings.env

@@ -144,3 +144,44 @@ not made in this build: fewer diodes at global route (one round at a smaller
 margin, with the rest left to diodes at the sink in the ECO stage), so that
 few nets need a slew repair after the route, and a slew margin at global
 route that covers the routed wires of the diode stubs.
+
+5 Port tap balance on the routed top
+====================================
+
+The top now has an ECO stage of its own (``flow/pastor_trg/eco.tcl``), and
+its build ends with it again (``FINAL_SOURCE`` = 6_3_eco). The stage reads
+the route stage's SPEF files, finds the 73 ``clk`` registers on port paths
+as the clock tree does, and follows each one's clock back to the last delay
+cell of its port tap. A tap whose registers' mean arrival at ss_100C_1v60
+lies more than 0.15 ns from the mean of all port registers gets the delay
+flavor (clkbuf_4, clkdlybuf4s18_2, clkdlybuf4s25_2 or clkdlybuf4s50_2) that
+brings it nearest, in two sweeps. On trg_route_14 this changed five cells
+and took the port skew on the flow's extraction from 0.564 to 0.213 ns.
+
+.. table:: Port tap delay cells on trg_route_14
+
+   ========================================  ===============  =========  ============
+   Delay cell                                New flavor       Registers  From mean
+   ========================================  ===============  =========  ============
+   ``clkbuf_clk_port_fabric0_delay024968``   clkdlybuf4s50_2  2          +0.135 ns
+   ``clkbuf_clk_port_fabric1_delay024986``   clkdlybuf4s25_2  4          +0.080 ns
+   ``clkbuf_clk_port_fabric2_delay024976``   clkdlybuf4s25_2  4          -0.188 ns
+   ``clkbuf_clk_port_fabric3_delay024982``   clkdlybuf4s50_2  2          +0.164 ns
+   ``clkbuf_clk_port_north0_delay024969``    clkdlybuf4s50_2  1          -0.052 ns
+   ========================================  ===============  =========  ============
+
+Two runs of the stage were stopped before their end.
+
+- trg_eco_6 also ran ``repair_design`` with margins of 10% for the 425 slew
+  pins of trg_route_14. It resized 153 cells and added 5 buffers, so 165
+  cells changed and 408 nets were routed again. The detailed route started
+  from 11,056 violations and still held 454 after 11 passes and 40 minutes
+  (shorts on met1 to met4 around the long load bus nets), so it was stopped.
+- A scratch run with the tap balance and hold repair alone routed its 13
+  nets from 9 violations to 0 in two passes. Its diode round, with a ratio
+  margin of 30%, then put 372 diodes on nets that were under their ratio
+  for the 2 nets that were over, and its route started from 17,972
+  violations, so it was stopped too.
+
+The stage therefore balances the taps and repairs hold only, and its diode
+rounds take no ratio margin. Slews are not repaired on the routed top.

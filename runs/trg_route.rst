@@ -585,3 +585,50 @@ the saved database, so that a stop costs only that round, and to keep
 diodes out of the cell sites next to a pin that loses its access. No
 sign-off was run on trg_route_13, and the top of trg_signoff_6 stays the
 last judged top.
+
+5 Diode rounds in sessions of their own
+---------------------------------------
+
+trg_route_14 ran the route stage of commit c60bbdd on the global route of
+trg_route_12 and the detailed route kept from trg_route_13, which had the
+same inputs. The detailed route is now a make stage of its own
+(``6_2_route_detailed.odb``), and ``route_antennas.sh`` runs each diode round
+in a fresh OpenROAD session. A try that stops on DRT-1231 ends its session
+with exit code 3, and the next try starts again from the round's input with
+the named pin's net listed for new wires. Since the input is the same, the
+diodes go in the same places each time.
+
+.. table:: Diode rounds of trg_route_14 (12 threads)
+
+   =====  ================  ======  ====  =================================
+   Round  Nets over ratio   Diodes  Try   Detailed route
+   =====  ================  ======  ====  =================================
+   1      145               313     1     stopped on DRT-1231 at
+                                          ``_57287_/B`` (net ``_25953_``)
+   1      145               313     2     3,318 after pass 1, 0 after 14
+                                          passes, 22 minutes
+   2      15                33      1     456 after pass 1, 0 after 16
+                                          passes, 22 minutes
+   3      4                 5       1     131 after pass 1, 0 after 7
+                                          passes, 5 minutes
+   =====  ================  ======  ====  =================================
+
+The second try of round 1 came back to 0 violations, where the retry inside
+the stopped session of trg_route_13 had kept 1,742, so the partial state of
+a stopped router was the cause. The stage took 53 minutes and left 2 nets
+over their ratio, both in the load bus.
+
+::
+
+    net21848  u_corr1/ld_data[96]  met4  4,899.90 against 3,304.16
+    net24185  place22119/A         met2    423.49 against   400.00
+
+The same nets came back round after round (``u_corr3/ld_data[154]`` at
+3,856 against 2,774 on met4 in round 1, then 4,725 against 4,526 on met5 in
+round 3), because each round's diodes just met the ratio of the old wires
+and the net's new route was longer. The flow's report on the routed
+database gives setup -0.310 ns at ss_100C_1v60 (recovery paths from the free
+``test_mode``, which sign-off holds constant), hold +0.006 ns at
+ff_n40C_1v95, 425 slew pins over 0.75 ns on 77 nets, and 57,392 cells at
+73.7% utilization. Sign-off of this layout is trg_signoff_7 (run record
+"Top sign-off runs").

@@ -311,3 +311,56 @@ figures.
 
 Flat timing, the measurement, scan shift and four-state runs were not run
 on this layout.
+
+Fifth run
+=========
+
+Run trg_signoff_7 judges the top of trg_route_14 (commit c60bbdd, finished
+from the route stage) with 12 jobs and ``--record``, against the pending rows
+of trg_signoff_6. It gave SIGNOFF FAIL with 27 checks passed: antenna and
+clocks open, and electrical failed, since one capacitance pin is over and
+no pending row covers it.
+
+.. table:: Top figures of trg_signoff_6 and trg_signoff_7
+
+   ===================================  ====================  ====================
+   Figure                               trg_signoff_6         trg_signoff_7
+   ===================================  ====================  ====================
+   Setup WNS func, ss / tt / ff         +0.291 / +2.502 /     +0.182 / +2.479 /
+                                        +3.135 ns             +3.111 ns
+   Hold WNS func, ss / tt / ff          +0.220 / +0.091 /     +0.250 / +0.063 /
+                                        +0.046 ns             +0.011 ns
+   Setup WNS shift, ss / tt / ff        +9.518 / +11.341 /    +8.909 / +10.958 /
+                                        +12.063 ns            +11.817 ns
+   Slew pins over 0.75 ns, ss / tt      1,010 / 9             425 / 5
+   Capacitance pins over, ss            0                     1
+   Antenna nets                         6                     2
+   Port skew at clk, ss                 0.715 ns              0.727 ns
+   Power (partitions at their own run)  200.37 mW             200.58 mW
+   DRC, LVS, crossings, gatesim         pass                  pass
+   ===================================  ====================  ====================
+
+No endpoint fails setup or hold, so TNS is zero in every mode and corner.
+The misses, as the tool gives them:
+
+::
+
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst place21848/X 366.8 fF (at most 353.4)
+    fail slew/func/ss_100C_1v60: 425 pins over; worst ANTENNA_5054/DIODE 1.622 ns (at most 0.75)
+    fail slew/func/tt_025C_1v80: 5 pins over; worst ANTENNA_5054/DIODE 0.9477 ns (at most 0.75)
+    fail port_skew/func/ss_100C_1v60/clk: 0.72672 ns (at most 0.5), ld_data[155]_reg/CLK at 5.357, mean 6.084
+    fail nets: 2 nets break an antenna rule: net21848 on met4 at u_corr1/ld_data[96] (ratio 4899.90, at most 3304.16)
+
+The 425 slew pins lie on 77 nets, most of them load bus nets between
+partitions with 2 to 33 diodes each, driven by a buf_2 to clkbuf_8 placed at
+the placement stage. The port taps still leave the load bus registers of the
+fabric taps early. On the signoff parasitics at ss_100C_1v60 their clock
+arrives 0.37 ns later than on the global route at a spine port register
+(``trig_score[3]_reg``, 5.654 against 5.283 ns), and the difference builds
+up on the trunk nets, whose routed capacitance is 15 to 50% above the
+global-route estimate (0.396 against 0.279 pF on the spine trunk). The spine
+taps have more trunk levels than the fabric taps, so they fall behind. The
+next stage (run record "Top ECO route") balances the taps on the routed
+parasitics and repairs the slews on the routed database.
+Flat timing, the measurement, scan shift and four-state runs were not run
+on this layout.
