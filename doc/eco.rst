@@ -486,7 +486,48 @@ cell. Near the corner where the load bus enters, the incremental route can
 take such a net several times its length, so three repair passes are run
 and each buffers what the route before it stretched.
 
-9.3 Sign-off
+9.3 Last repair pass
+--------------------
+
+No session repairs what the third pass routes, so that pass differs from
+the first two in the ways listed below. The rules stop the pass from making
+misses that nothing after it would mend.
+
+.. table:: Rules of the third repair pass
+
+   ==========================  ==================================================
+   Rule                        Reason
+   ==========================  ==================================================
+   register cell families      repair_design buffers a register's nets instead
+   dont_use, and no register,  of upsizing the register, so that no register or
+   clock gate or clock buffer  clock leaf moves (``load_data[171]_reg`` was
+   shifted by row placement    upsized and moved 69.9 um in corr_feco_4)
+   parasitic source set to     nets that repair changes get Steiner estimates
+   placement, without          and every other net keeps its extraction, where
+   ``estimate_parasitics``     the changed nets were otherwise sized on wire
+                               load models (EST-0027)
+   input port nets kept from   with estimates, repair_design tries to buffer
+   repair_design               them and stops at a kept delay cell (RSZ-3006)
+   nets still over the slew    their slew comes from a detour of the route,
+   or capacitance limit after  which repair cannot see on a Steiner tree, so
+   repair routed afresh        their wires are destroyed and routed again
+   clock nets with more than   every detailed route rewires clock nets that it
+   0.20 ns of slew at a        was not given, and their slews grow from session
+   register clock pin at ss    to session
+   routed afresh
+   ==========================  ==================================================
+
+The clock bar of 0.20 ns at ss lies about 0.045 ns under the ss slew that
+meets the sign-off limit of 150 ps at tt (0.329 ns at ss gave 202 ps at tt
+in corr_feco_5), which leaves room for the pass's own routes and diode
+rounds.
+
+On the second pass of corr_feco_4, the third pass with these rules
+(corr_feco_6) met setup and port skew and cut the slew pins from 72 to 29.
+The nets and clock nets that it routed afresh came back about as long as
+before, though, so 29 slew pins and 93 clock pins over 150 ps at tt remain.
+
+9.4 Sign-off
 ------------
 
 The ECO has its own configuration, signoff/pastor_corr_eco.toml, with the

@@ -14,6 +14,7 @@ set eco_shift_cost_um 10.0
 set eco_rows_around   4
 set eco_window_um     40.0
 set eco_shift_net_um  200.0
+set eco_keep_clocked  0
 
 proc eco_padding {inst} {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
@@ -26,14 +27,21 @@ proc eco_padding {inst} {
 # corner the incremental route took such nets to several times their length
 # (a port net from 100 um to 885 um). Cells on a port net, which repair
 # cannot buffer, or on a net longer than eco_shift_net_um stay where they
-# are.
+# are. With eco_keep_clocked set, so do registers, clock gates and clock
+# buffers, whose clock nets no later pass would repair.
 proc eco_pushable {inst} {
   if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
     return 0
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {$::eco_keep_clocked && ([$iterm getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK")} {
+      return 0
+    }
+    if {[$iterm getSigType] ne "SIGNAL"} {
       continue
     }
     if {[llength [$net getBTerms]] > 0} {

@@ -122,19 +122,112 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Nets that repair changes are estimated with wire load models (EST-0027),
-# while the others keep their extracted parasitics, so the margins leave room
-# for the new wires. Buffer removal is left out because it would destroy
-# frozen cells under the incremental route.
-# Delay cells are kept from repair_design, which upsized a hold buffer on a
-# detoured net to buf_6 and so broke its hold by 0.073 ns. It buffers their
-# nets instead.
+# ------------------------------------------------------------------------------
+# Last pass: registers and estimates
+# ------------------------------------------------------------------------------
+
+# No pass repairs what the last one routes, so the last pass keeps every
+# register's cell and place (corr_feco_4 upsized load_data[171]_reg there and
+# moved it 69.9 um, clock leaf and all). A dont_touch would also stop buffers
+# in front of register pins (RSZ-3006), so the register families are
+# dont_use instead.
+if {$pass == $last_pass} {
+  set register_families {}
+  foreach register [all_registers -cells] {
+    regsub {_[0-9]+$} [get_property $register ref_name] {_*} family
+    dict set register_families $family 1
+  }
+  set_dont_use [get_lib_cells [dict keys $register_families]]
+  set eco_keep_clocked 1
+
+  # Without an estimate source, the nets that repair changes fall back to
+  # wire load models (EST-0027), which put a clkbuf_1 on a 109 fF route in
+  # corr_feco_5. With the placement source set, those nets get Steiner
+  # estimates and every other net keeps its extraction. estimate_parasitics
+  # is not run, because it would replace the extraction of every net.
+  est::set_parasitics_src placement
+}
+
+# Buffer removal is left out because it would destroy frozen cells under the
+# incremental route. Delay cells are kept from repair_design, which upsized
+# a hold buffer on a detoured net to buf_6 and so broke its hold by 0.073 ns.
+# It buffers their nets instead.
 set delay_cells [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dlygate*"]
 set_dont_touch $delay_cells
+
+# With estimates, repair_design also buffers input port nets, and stops with
+# RSZ-3006 where the first cell is a kept delay cell (win_data[31] into
+# hold5787). Port nets are kept from it, as they were without estimates.
+set port_nets {}
+if {$pass == $last_pass} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+      lappend port_nets [get_nets [[$bterm getNet] getName]]
+    }
+  }
+  set_dont_touch $port_nets
+}
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 unset_dont_touch $delay_cells
+if {[llength $port_nets] > 0} {
+  unset_dont_touch $port_nets
+}
 repair_timing -setup -setup_margin 0.10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+
+# ------------------------------------------------------------------------------
+# Nets routed afresh in the last pass
+# ------------------------------------------------------------------------------
+
+# repair_design buffers along Steiner trees, so it leaves alone a net whose
+# slew comes from a detour of its route (the route of
+# g_lane[5].u_lane.shadow_lower[6] was 13 times its frozen length after
+# pass 2). The last pass routes such nets afresh instead. Port nets keep
+# their wires. Note that the congested incremental route can lay a net on
+# the same detour again, as it did for most of them in corr_feco_6.
+set reroute [dict create]
+if {$pass == $last_pass} {
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/${target}_left.rpt
+  foreach line [split [exec cat $out_dir/${target}_left.rpt] "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [$block findNet [string map {[ \\[ ] \\]} [get_full_name [get_nets -of_objects $pin]]]]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      dict set reroute [$net getName] 1
+    }
+  }
+  set signal_nets [dict size $reroute]
+
+  # Every detailed route also rewires clock nets that it was not given, so
+  # their slews grow from session to session (0.305 ns at ss after pass 2 on
+  # a net that had 0.214 ns in the frozen route). A clock net whose register
+  # pins see more than clock_slew_ns on the last extraction is routed afresh
+  # too. The bar leaves about 0.045 ns at ss under the slew that meets the
+  # sign-off limit of 150 ps at tt, for this pass's own routes. A clkbuf_16
+  # in place of the driver would find room only 10 um to 233 um away, among
+  # registers that this pass keeps in place. The fresh routes came back as
+  # long in corr_feco_6, so this does not yet hold the sign-off limit.
+  set clock_slew_ns 0.20
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name eq "CLK" && [get_property [get_pins [[$iterm getInst] getName]/$pin_name] slew_max] > $clock_slew_ns} {
+        dict set reroute [$net getName] 1
+        break
+      }
+    }
+  }
+  puts "functional ECO repair $pass: $signal_nets nets over the limits and [expr {[dict size $reroute] - $signal_nets}] clock nets to route afresh"
+}
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -195,7 +288,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]}]
+  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]
+    || [dict exists $reroute $name]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed_cells [[$iterm getInst] getName]]} {

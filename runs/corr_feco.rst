@@ -614,3 +614,181 @@ DESIGN=pastor_corr eco-partition`` builds corr_feco_4 again, whose misses
 stand in ``signoff/pending``. The next fix must also keep the last pass from
 sizing new buffers on wire-load models and repair the clock nets that every
 pass reroutes.
+
+Run corr_feco_6
+===============
+
+1 Cause
+-------
+
+corr_feco_4 and corr_feco_5 left three causes in the last repair pass. The
+first is the register that pass upsized and moved, which corr_feco_5 had
+cured. The second is the parasitics that repair sized on. The pass reads the
+extraction of pass 2 but sets no estimate source, so every net that repair
+changes or adds falls back to wire load models.
+
+::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+``estimate_parasitics -placement`` is no cure, since it replaces the
+extraction of every net. Run on the pass 2 database of corr_feco_4, it took
+the slew pins from 46 to 0 and setup from +0.364 ns to +0.657 ns, so repair
+would have seen nothing to mend. The parasitic source can be set alone
+(``est::set_parasitics_src placement``), and then only the nets that repair
+invalidates get Steiner estimates.
+
+The third cause is the clock nets. No pass moves a clock buffer, but every
+detailed route, diode rounds included, rewires clock nets that it was not
+given. The routed length of the clock nets of one shadow clock, against the
+frozen route, is listed below, with the worst clock pin slew at ss on the
+flow's extraction.
+
+.. table:: Clock net clknet_4_5_0_g_lane[0].u_lane.shadow_clk by session
+
+   ======================  ===============  ================
+   Database                Routed length    Worst slew, ss
+                           (frozen = 1)
+   ======================  ===============  ================
+   frozen partition        1.00             0.214 ns
+   patch session           1.27             \-
+   repair pass 1           1.34             \-
+   repair pass 2           1.27             0.305 ns
+   corr_feco_5, pass 3     1.42             0.329 ns
+   ======================  ===============  ================
+
+Sixteen clock nets had more than 0.20 ns at a register clock pin after pass
+2, all driven by clkbuf_8. Signal nets grew the same way, and repair cannot
+mend them. The route of ``g_lane[5].u_lane.shadow_lower[6]`` was 13 times
+its frozen length after pass 2 (0.98 ns of slew), and ``eco_23924_`` drives
+0.142 pF to a register 82 um away as an xor2_4, the largest of its kind.
+repair_design buffers on a Steiner tree, which shows such a net as short,
+so 15 of the 46 slew pins after pass 2 stayed as they were through pass 3 in
+corr_feco_4 and corr_feco_5.
+
+2 Fix
+-----
+
+The last pass (eco/functional_eco_repair.tcl, eco/eco_place.tcl) now does
+the following. Passes 1 and 2 are unchanged.
+
+* Register cell families are dont_use for the repair, and row placement
+  shifts no register, clock gate or clock buffer, as in corr_feco_5.
+* The parasitic source is set to placement after the extraction is read,
+  so the nets that repair changes get Steiner estimates and all others keep
+  their extraction.
+* Input port nets are dont_touch during repair_design. With estimates it
+  tried to buffer them and stopped on a kept delay cell.
+
+  ::
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'hold5787/A' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net win_data[31]
+
+* Nets still over the slew or capacitance limit after repair, port nets
+  aside, and clock nets with more than 0.20 ns at a register clock pin at
+  ss lose their wires and are routed again.
+
+Two other forms were tried on the same database before the route and
+dropped. A clkbuf_16 in place of each slow clock driver found room only
+10 um to 233 um away, since the registers around it are kept in place. A
+slew margin of 20% in the last pass found 83 violations instead of 22, and
+changed 68 cells instead of 11, with moves of up to 56.7 um for scan enable
+buffers.
+
+3 Run
+-----
+
+corr_feco_6 is a scratch run. Copies of the pass 2 database and extraction
+of corr_feco_4 were taken to a scratch folder, and the last pass and the
+finish session ran there on 3 threads with the scripts committed with this
+record (only the path of eco_place.tcl differed). The GDS was streamed with
+the recipe of eco/eco.mk. ``signoff run`` ran on a copy of the folder's
+configuration with the files pointed at the scratch outputs, with its own
+``--out`` and without ``--record``. The pass took 2 hours 52 minutes, of
+which 50 minutes for its route and about 1 hour 55 minutes for four diode
+rounds (19, 11, 4 and 1 nets, with 123, 19, 5 and 3 diodes).
+
+::
+
+    [INFO RSZ-0034] Found 22 slew violations.
+    [INFO RSZ-0039] Resized 6 instances.
+    [INFO RSZ-0038] Inserted 5 buffers in 18 nets.
+    functional ECO repair 3: 8 nets over the limits and 16 clock nets to route afresh
+    functional ECO repair 3: 11 cells placed in rows, 0 cells shifted, largest move 26.14 um (eco_33146_)
+    functional ECO repair 3: 48 nets unwired, 53 nets to route
+    functional ECO repair 3: 4 antenna rounds, 0 route violations
+
+The buffer that corr_feco_5 had sized as a clkbuf_1 on wire load models in
+front of ``load_data[1]_reg/D`` became a buf_2.
+
+4 Results
+---------
+
+Sign-off gave SIGNOFF FAIL with 27 checks passed. Slack and port skew
+passed, electrical stayed open under the pending rows of corr_feco_4, and
+clocks and record failed. The record check failed because the setup slack
+and changed instances differ from the figures recorded for corr_feco_4,
+and clocks failed on clock slew and on the port skew row that no longer
+fails.
+
+::
+
+    fail slew/func/ss_100C_1v60: 29 pins over; worst eco_33140_/B 2.676 ns (at most 0.75), eco_33139_/Y 2.676 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 2 pins over; worst eco_33139_/Y 93.92 fF (at most 50.36), eco_23924_/X 148.8 fF (at most 140.1)
+    fail slew/func/tt_025C_1v80: 202.45 ps (at most 150), g_lane[7].u_lane.shadow_lower[0]_reg/CLK; 93 of 2654 pins over
+    pass port_skew/func/ss_100C_1v60/clk: 0.19371 ns (at most 0.3), live_tag_reg/CLK at 2.91, mean 2.716
+
+The table below compares the runs as sign-off judged them. Setup and hold
+are the worst of all setup or hold checks of each corner, as sign-off's
+figures give them.
+
+.. table:: Sign-off of corr_feco_4, corr_feco_5 and corr_feco_6
+
+   ==================================  ==============  ==============  ==============
+   Figure                              corr_feco_4     corr_feco_5     corr_feco_6
+   ==================================  ==============  ==============  ==============
+   setup, func, ss / tt / ff (ns)      +0.040 /        -0.328 /        +0.520 /
+                                       +1.384 /        \-              +1.385 /
+                                       +1.730          \-              +1.731
+   hold, func, ss / tt / ff (ns)       +0.253 /        +0.331 /        +0.342 /
+                                       +0.075 /        +0.117 /        +0.122 /
+                                       +0.046          +0.045          +0.049
+   setup, shift, ss (ns)               +12.040         \-              +12.630
+   slew pins over, ss / tt / ff        72 / 7 / 2      41 / 13 / 7     29 / 4 / 2
+   worst slew, ss                      2.152 ns        2.682 ns        2.676 ns
+   capacitance pins over, ss           3               5               2
+   clock slew pins over, tt            93 (347.5 ps)   70 (202.0 ps)   93 (202.5 ps)
+   port skew at clk, ss                0.303 ns        0.201 ns        0.194 ns
+   antenna nets, route violations      0, 0            0, 0            0, 0
+   cells added / removed               218 / 21        222 / 21        222 / 21
+   cells resized / moved               45 / 191        36 / 185        35 / 183
+   instances changed                   475             464             461
+   DRC, LVS, equivalence               pass            pass            pass
+   ==================================  ==============  ==============  ==============
+
+Setup now has margin everywhere, since no register moves and the buffers
+of the pass are sized on estimates, and the worst setup path is an output
+port (``res_corr[0]``).
+
+5 Open
+------
+
+The rules that route nets afresh did not work. The incremental global route
+still finishes with congestion (GRT-0115) in the load bus corner and laid
+most of those nets on the same detours. The worst shadow clock net came
+back at 1.47 times its frozen length (0.331 ns at ss), ``eco_23924_/X`` went
+from 1.52 ns to 1.58 ns and ``g_lane[5].u_lane.shadow_lower[6]`` from
+0.98 ns to 0.99 ns. The worst slew pin comes from the pass's own change:
+repair upsized ``eco_33140_`` to nor2_2, row placement moved it 11.9 um, and
+the route of its input net from ``eco_33139_`` carries 93.9 fF, as in
+corr_feco_5. These nets need their route held or buffered by routed length,
+which no pass does yet.
+
+``make DESIGN=pastor_corr eco-partition`` was not run again with the fix.
+With this last pass it takes about three and a half hours on three threads,
+and it could not have finished with its sign-off in the time left. The
+committed scripts rebuild the patch and passes 1 and 2 of corr_feco_4
+unchanged, and the last pass of corr_feco_6 starts from exactly that
+database, but build/pastor_corr_eco still holds corr_feco_4 and its pending
+rows still describe it. The ECO is not signed off.
