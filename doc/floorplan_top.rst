@@ -511,6 +511,16 @@ registers, and the load bus port registers came out up to 0.72 ns before the
 mean on the routed top (run trg_signoff_6). They therefore have taps of their
 own in each band and column.
 
+On the routed wires the trunk nets to the spine taps carry up to half as much
+capacitance again as the global route estimates, so the spine's port
+registers came out about 0.5 ns after those of the fabric taps (port skew
+0.727 ns in run trg_signoff_7). The top's ECO stage therefore balances the
+port taps once more on the routed parasitics. Each tap's last padding cell
+takes the flavor that brings its registers' mean arrival nearest the mean of
+all port registers, for every tap more than 0.15 ns off it. In trg_eco_7
+five cells changed, and the port skew at sign-off is 0.322 ns (run
+trg_signoff_8).
+
 The arrivals are balanced on nominal delays at ss_100C_1v60, with placement
 estimates of the wires. The target is the latest tap mean of the first pass.
 Padding cells (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s18_2``
@@ -559,6 +569,24 @@ listed below.
    SRAM ``clk1``              5.810 / 0.617    4.857 / 0.125    2.172 / 0.160    1.805 / 0.051
    ``hclk`` registers         1.682 / 0.116    1.604 / 0.139    0.640 / 0.041    0.610 / 0.079
    =========================  ===============  ===============  ===============  ===============
+
+The groups on the routed top of trg_signoff_8, from flat timing with both
+levels extracted by sign-off, are listed below. Here a partition's group is
+its own registers, so its skew includes the partition's tree.
+
+.. table:: Insertion delay and skew, routed top (trg_signoff_8, flat), mean / skew in ns
+
+   =========================  ===============  ===============
+   Group                      ss_100C_1v60     ff_n40C_1v95
+   =========================  ===============  ===============
+   ``u_corr0`` registers      5.621 / 0.384    2.052 / 0.140
+   ``u_corr1`` registers      5.620 / 0.384    2.051 / 0.140
+   ``u_corr2`` registers      5.570 / 0.384    2.029 / 0.140
+   ``u_corr3`` registers      5.577 / 0.384    2.032 / 0.140
+   Top registers              6.082 / 1.415    2.195 / 0.465
+   SRAM clock pins            5.552 / 0.249    2.039 / 0.073
+   ``hclk`` registers         1.553 / 0.098    0.586 / 0.068
+   =========================  ===============  ===============
 
 The clock slew and the branch nets are listed below.
 

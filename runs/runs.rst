@@ -110,6 +110,19 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_route_13    detailed      \-         \-         \-         0           about      \-          \-      rerun of trg_route_12 with the
                    route                                                      1,750                          DRT-1231 retry: the retried route
                                                                                                              keeps 1,742 shorts and spacings
+   trg_route_14    detailed      -0.310     \-         +0.006     0           0          \-          \-      diode rounds in sessions of their
+                   route                                                                                     own: 145, 15, 4, 2 antenna nets
+   trg_signoff_7   sign-off      +0.182     0.000      +0.011     0           0          \-          73.71   trg_route_14, SIGNOFF FAIL: 425 slew
+                                                                                                             pins, 1 cap pin, skew 0.727 ns
+   trg_eco_6       top ECO       \-         \-         \-         0           454 at     \-          \-      tap balance and slew repair: 408
+                                                                              pass 11                        nets to route, stopped
+   trg_eco_7       top ECO       -0.306     \-         +0.007     0           0          \-          \-      tap balance and hold only: 7 cells,
+                                                                                                             13 nets, 1 antenna net
+   trg_signoff_8   sign-off      +0.183     0.000      +0.010     0           0          \-          73.71   trg_eco_7, port skew 0.322 ns, open:
+                                                                                                             432 slew pins, 1 antenna net
+   corr_feco_6     sign-off      +0.520     0.000      +0.049     0           0          225,564     \-      last pass on estimates and fresh
+                                                                                                             routes (scratch), SIGNOFF FAIL: 29
+                                                                                                             slew pins, 93 clock slew pins
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

@@ -26,16 +26,16 @@ pastor_corr_eco,timed_endpoints,10716
 pastor_corr_eco,wire_length_um,1.01076e+06
 pastor_trg,bench_latency_cycles,13
 pastor_trg,bench_scores_per_cycle,4
-pastor_trg,cell_area_um2,404832
+pastor_trg,cell_area_um2,404462
 pastor_trg,core_area_um2,5.46347e+06
 pastor_trg,die_area_um2,5.56203e+06
 pastor_trg,excepted_endpoints,366
 pastor_trg,exceptions,12
-pastor_trg,hold_slack_ns,0.045563
+pastor_trg,hold_slack_ns,0.009946
 pastor_trg,max_delays_ns,13.333
 pastor_trg,period_ns,13.333
-pastor_trg,power_mw,200.365
-pastor_trg,setup_slack_ns,0.290971
+pastor_trg,power_mw,200.588
+pastor_trg,setup_slack_ns,0.183078
 pastor_trg,synth_cells,43508
 pastor_trg,timed_endpoints,16220
-pastor_trg,wire_length_um,3.03724e+06
+pastor_trg,wire_length_um,3.03645e+06

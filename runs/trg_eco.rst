@@ -185,3 +185,34 @@ Two runs of the stage were stopped before their end.
 
 The stage therefore balances the taps and repairs hold only, and its diode
 rounds take no ratio margin. Slews are not repaired on the routed top.
+
+Run trg_eco_7 is that stage in ``make DESIGN=pastor_trg gds`` at commit
+767625e with 12 threads, on trg_route_14. The five delay cells changed as in
+the table above, hold repair added 2 buffers (``ld_data[191]_reg/SCD`` was at
+-0.064 ns at ff_n40C_1v95 after the tap change), and 7 cells changed and 13
+nets were routed, from 9 violations to 0 in two passes. Three diode rounds
+followed (11, 2 and 1 diodes). The first round's route started from 1,019
+violations and took 20 passes, most of them on one thread, to reach 0. One
+net stayed over its ratio, a new one that the rounds had routed again.
+
+.. table:: Flow figures of trg_eco_7 (``6_3_eco.rpt``)
+
+   ======================================  ===========  ===========
+   Figure                                  Before       After
+   ======================================  ===========  ===========
+   Slew pins over 0.75 ns, ss_100C_1v60    425          431
+   Worst slew                              1.619 ns     1.068 ns
+   Capacitance pins over                   1            0
+   Setup WNS, ss_100C_1v60                 -0.310 ns    -0.306 ns
+   Hold WNS, ff_n40C_1v95                  +0.006 ns    +0.007 ns
+   Antenna nets                            2            1
+   Port skew at clk, ss_100C_1v60          0.564 ns     0.210 ns
+   Router violations                       \-           0
+   ======================================  ===========  ===========
+
+The stage took 33 minutes. Its sign-off is trg_signoff_8 (run record "Top
+sign-off runs"), where port skew passes at 0.322 ns. Flat timing shows a
+cost of the later taps: ``scan_in[24]`` into ``ld_data[134]_reg`` misses
+hold by 0.063 ns at ff_n40C_1v95, since flat timing counts the input delay
+from a partition register's clock, which the stage's hold repair on the
+flow's constraints does not see.

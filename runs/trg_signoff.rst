@@ -364,3 +364,74 @@ next stage (run record "Top ECO route") balances the taps on the routed
 parasitics and repairs the slews on the routed database.
 Flat timing, the measurement, scan shift and four-state runs were not run
 on this layout.
+
+Sixth run
+=========
+
+Run trg_signoff_8 judges the top of trg_eco_7 (commit 767625e, finished from
+the ECO stage) with 12 jobs and ``--record``. It passed 27 checks. The port
+skew check passed at 0.322 ns, so its pending row was reported as one under
+which nothing fails, and it was removed. With that row gone the same layout
+is SIGNOFF OPEN, with antenna and electrical open.
+
+.. table:: Top figures of trg_signoff_7 and trg_signoff_8
+
+   ===================================  ====================  ====================
+   Figure                               trg_signoff_7         trg_signoff_8
+   ===================================  ====================  ====================
+   Setup WNS func, ss / tt / ff         +0.182 / +2.479 /     +0.183 / +2.480 /
+                                        +3.111 ns             +3.111 ns
+   Hold WNS func, ss / tt / ff          +0.250 / +0.063 /     +0.250 / +0.060 /
+                                        +0.011 ns             +0.010 ns
+   Setup WNS shift, ss / tt / ff        +8.909 / +10.958 /    +8.908 / +10.958 /
+                                        +11.817 ns            +11.816 ns
+   Slew pins over 0.75 ns, ss / tt      425 / 5               432 / 0
+   Worst slew, ss                       1.622 ns              1.070 ns
+   Capacitance pins over, ss            1                     0
+   Antenna nets                         2                     1
+   Port skew at clk, ss                 0.727 ns              0.322 ns
+   Power (partitions at their own run)  200.58 mW             200.59 mW
+   DRC, LVS, crossings, gatesim         pass                  pass
+   ===================================  ====================  ====================
+
+No endpoint fails setup or hold on the views, so TNS is zero in every mode
+and corner. The project's own runs on this layout (``FLAT_SOURCE=signoff``,
+``SIM_STAGE=6_final``) gave these results.
+
+.. table:: Project scripts on trg_signoff_8
+
+   ================  ======  ==============================================
+   Script            Result  Figures
+   ================  ======  ==============================================
+   flat              FAIL    setup +0.159 ns (func, ss), hold +0.002 ns at
+                             ss and -0.063 ns at ff (2 endpoints), 7
+                             budget breaks in the results group
+   flat-bad          pass    fails on its bad input, as it must
+   flat-budget-bad   pass    fails on its bad budget, as it must
+   measure           pass    static drop 0.886% (VPWR), 0.870% (VGND)
+   measure-bad       pass    fails on its bad input, as it must
+   scan-shift        pass    32 chains, 1,322 cycles, 0 mismatches
+   scan-shift-bad    pass    fails on its bad input, as it must
+   four-state        pass    trig_valid at 420 clk edges
+   four-state-bad    pass    fails on its bad input, as it must
+   ================  ======  ==============================================
+
+Flat timing in both modes, as the script gives it:
+
+.. table:: Flat timing of trg_signoff_8, both levels placed and extracted
+
+   ======  ==============  ==========  ==========  ===========
+   Mode    Corner          Setup WNS   Hold WNS    Hold TNS
+   ======  ==============  ==========  ==========  ===========
+   func    ss_100C_1v60    +0.159      +0.002      0.000
+   func    ff_n40C_1v95    +3.241      -0.063      -0.067
+   shift   ss_100C_1v60    +8.908      +0.002      0.000
+   shift   ff_n40C_1v95    +11.816     -0.063      -0.067
+   ======  ==============  ==========  ==========  ===========
+
+The hold misses are ``scan_in[24]`` into ``ld_data[134]_reg`` (-0.063 ns),
+whose port tap the ECO stage made later, and ``smp_data[29]`` into
+``capture_data[29]_reg`` (-0.005 ns). Both input delays are counted from
+``u_corr0/tag_n4_reg/CLK`` in flat timing. The budget breaks are those of
+the results group ("Pastor-TRG timing budgets", section 4): top side up to
+11.149 ns against 10.666 ns, and up to 0.532 ns below the -min of 0 ns.
