@@ -2,7 +2,7 @@
 # measure.mk    Flat timing and own measurements of both levels
 # ==============================================================================
 
-.PHONY: flat flat-bad flat-budget-bad measure measure-bad
+.PHONY: flat flat-bad flat-budget-bad measure measure-bad budget-probe
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -176,3 +176,15 @@ flat-budget-bad:
 	  grep -E 'FAIL|Error' $(FLAT_BUDGET_BAD)/sta.log; \
 	  echo "flat_timing.tcl failed, but not on the broken result budget"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Result budget trial
+# ------------------------------------------------------------------------------
+
+# Later result branches and hold repair against the -min of 0 on a copy of
+# the routed top in memory (run trg_budget_1). It writes build/budget only.
+budget-probe:
+	@test "$(DESIGN)" = pastor_trg || { echo "budget-probe needs DESIGN=pastor_trg"; exit 1; }
+	mkdir -p build/budget
+	$(OPENROAD) -log build/budget/probe.log scripts/result_budget_probe.tcl > /dev/null
+	cat build/budget/probe.rpt

@@ -141,39 +141,61 @@ partition is met against a signal that changes at the mean clock edge, and
 the top must capture a result that changes there.
 
 The functional budgets and the worst figures of the four instances at
-ss_100C_1v60 are given below. Section 7 gives each instance.
+ss_100C_1v60 are given below, from flat timing on the sign-off layouts of
+corr_signoff_5 and trg_signoff_10. Section 7 gives each instance.
 
 .. table:: Partition budgets in func (T = 13.333 ns)
 
    ==========================  =======  =======  ========  ========  ======  ======  =========  ======
    Ports                       Share    Outside  Top side  Instance  Margin  Inside  Partition  Margin
    ==========================  =======  =======  ========  ========  ======  ======  =========  ======
-   win_*, scan_en, test_mode   50% in   6.667    4.648     u_corr3   2.019   6.667   3.286      3.380
-   ld_*                        70% in   9.333    7.263     u_corr3   2.070   4.000   2.826      1.173
-   rst_n                       50% in   6.667    6.202     u_corr3   0.465   6.667   2.519      4.148
-   res_*                       80% out  10.666   11.406    u_corr0   -0.740  2.667   2.161      0.506
-   scan_in                     60% in   8.000    5.918     u_corr2   2.081   5.333   2.648      2.685
-   scan_out                    60% out  8.000    5.479     u_corr2   2.521   5.333   2.402      2.931
+   win_*, scan_en, test_mode   50% in   6.667    4.538     u_corr3   2.129   6.667   3.286      3.380
+   ld_*                        70% in   9.333    7.290     u_corr3   2.043   4.000   2.826      1.173
+   rst_n                       50% in   6.667    6.132     u_corr3   0.535   6.667   2.519      4.148
+   res_*                       80% out  10.666   11.186    u_corr1   -0.520  2.667   2.161      0.506
+   scan_in                     60% in   8.000    5.902     u_corr2   2.098   5.333   2.648      2.685
+   scan_out                    60% out  8.000    5.431     u_corr2   2.569   5.333   2.402      2.931
    ==========================  =======  =======  ========  ========  ======  ======  =========  ======
 
 The load bus was at 50% before flat timing of the routed levels, and its top
 side (8.254 ns at ``ld_data[174]`` of ``u_corr0`` on the stock clock tree)
 overran the 6.667 ns that this left. At 70% both sides keep more than 1.1 ns.
 
-The results cannot hold a share on both sides. At 85% outside the rebuilt
-partition missed setup on its result ports by 0.371 ns after its ECO stage,
-so the results went back to 80%, where the partition keeps 0.506 ns. The top
-side of stage n+7 takes up to 11.406 ns (``res_tag`` of ``u_corr0``), 0.740
-ns over its 10.666 ns, and the two sides with the port buffers in place come
-to 13.325 ns of the 13.333 ns period. Flat setup meets only because the
-top's tree clocks the 572 result capture registers 0.60 ns after its other
-registers (top floorplan, section 9), which moves the missing time into the
-normalizer's next stage. The same late clock gives the top a hold need below
-the -min of 0 at the result pins (0.121 ns of ``res_energy[16]`` at
-``u_corr1``, 0.098 ns at ``u_corr3``), which flat hold meets only through the
-partition's own clock-to-output. The result budget is therefore broken in
-both directions and remains open. It would close with the spare cycle of the
-pipeline in stage n+7, which the frozen RTL does not have.
+The results cannot hold a share on both sides. The top side of stage n+7
+takes up to 11.186 ns (``res_corr[19]`` of ``u_corr1``) and the partition
+side 2.161 ns, 13.347 ns together against the 13.333 ns period, so no share
+leaves both sides a margin. Flat setup meets (+0.103 ns) only because the
+worst pins of the two sides differ. The top's tree clocks the 572 result
+capture registers 0.60 ns after its other registers (top floorplan, section
+9), which gives stage n+7 its time but leaves the top a hold need below the
+-min of 0 at the result pins: 0.522 ns at ss_100C_1v60 (``res_valid`` of
+``u_corr0``) and 0.195 ns at ff_n40C_1v95. Flat hold meets only through the
+partition's own clock-to-output. Three attempts have missed the budget:
+
+.. table:: Attempts at the result budget
+
+   ===========================  ====================================  ============================================
+   Attempt                      Run                                   Result
+   ===========================  ====================================  ============================================
+   85% outside                  partition rebuild and ECO stage       the partition missed setup on its result
+                                                                      ports by 0.371 ns, so the share went back
+                                                                      to 80%
+   Later capture clock          top clock tree, 0.60 ns result skew   flat setup met, the top side still 0.520 ns
+                                                                      over its share and the -min broken
+   Later branches and hold      trg_budget_1, on the routed top       branches 0.2 to 0.8 ns later put 119 result
+   repair against the -min                                            pins below the -min at ss, and the hold
+                                                                      repair against it (537 cells) took the top
+                                                                      side to 11.931 ns
+   ===========================  ====================================  ============================================
+
+The third attempt (``make DESIGN=pastor_trg budget-probe``, run record "Top
+result budget") shows the cause. The same n+7 capture registers take long
+paths from the high result bits and short ones from the low bits, and a
+budget with a -min of 0 asks the top for a delay spread that the stage does
+not have: padding the short paths for hold lengthens the long ones that
+share their last gates. The result budget therefore remains open, and flat
+timing keeps failing on it. It would close with a spare pipeline cycle in
+stage n+7, which the frozen RTL does not have.
 
 ``scan_en`` and ``test_mode`` take the window share. They are held by case
 analysis in both modes and are timed only by the flow.
@@ -307,7 +329,7 @@ placement"). Its worst setup path was the n+7 stage from
 budget then left the top.
 
 The partition budgets of section 4 come from ``make flat`` on the sign-off
-layouts and parasitics of corr_signoff_5 and trg_signoff_4 (run records
+layouts and parasitics of corr_signoff_5 and trg_signoff_10 (run records
 "Partition sign-off" and "Top sign-off runs"), with the budgets of
 ``constraints/pastor_corr.sdc`` at commit 5aa7e48. Each instance at
 ss_100C_1v60 in ``func`` is given below. The partition side is the same for
@@ -319,30 +341,30 @@ load on the port buffers.
    ========  ========  ======  =======  ========  ======  ======  =========  ======  ========  ======
    Instance  Ports     Share   Outside  Top side  Margin  Inside  Partition  Margin  In place  Early
    ========  ========  ======  =======  ========  ======  ======  =========  ======  ========  ======
-   u_corr0   win_*     50%     6.667    2.471     4.196   6.667   3.286      3.380   3.033     0.796 
-   u_corr0   ld_*      70%     9.333    6.465     2.868   4.000   2.826      1.173   2.757     1.365 
-   u_corr0   rst_n     50%     6.667    3.241     3.426   6.667   2.519      4.148   2.435     2.435 
-   u_corr0   res_*     80%     10.666   11.406    -0.740  2.667   2.161      0.506   2.415     0.466 
-   u_corr0   scan_in   60%     8.000    5.408     2.592   5.333   2.648      2.685   2.556     1.751 
-   u_corr0   scan_out  60%     8.000    4.392     3.608   5.333   2.402      2.931   2.637     1.673 
-   u_corr1   win_*     50%     6.667    2.579     4.088   6.667   3.286      3.380   3.018     0.657 
-   u_corr1   ld_*      70%     9.333    5.531     3.802   4.000   2.826      1.173   2.743     1.529 
-   u_corr1   rst_n     50%     6.667    4.731     1.935   6.667   2.519      4.148   2.406     3.784 
-   u_corr1   res_*     80%     10.666   11.291    -0.625  2.667   2.161      0.506   2.428     -0.121
-   u_corr1   scan_in   60%     8.000    4.839     3.161   5.333   2.648      2.685   2.574     1.13  
-   u_corr1   scan_out  60%     8.000    4.000     3.999   5.333   2.402      2.931   2.639     1.548 
-   u_corr2   win_*     50%     6.667    3.607     3.059   6.667   3.286      3.380   3.051     0.82  
-   u_corr2   ld_*      70%     9.333    6.207     3.126   4.000   2.826      1.173   2.708     1.116 
-   u_corr2   rst_n     50%     6.667    4.940     1.727   6.667   2.519      4.148   2.408     3.987 
-   u_corr2   res_*     80%     10.666   11.174    -0.507  2.667   2.161      0.506   2.387     0.041 
-   u_corr2   scan_in   60%     8.000    5.918     2.081   5.333   2.648      2.685   2.617     1.455 
-   u_corr2   scan_out  60%     8.000    5.479     2.521   5.333   2.402      2.931   2.633     2.454 
-   u_corr3   win_*     50%     6.667    4.648     2.019   6.667   3.286      3.380   2.981     0.844 
-   u_corr3   ld_*      70%     9.333    7.263     2.070   4.000   2.826      1.173   2.716     1.0   
-   u_corr3   rst_n     50%     6.667    6.202     0.465   6.667   2.519      4.148   2.382     5.129 
-   u_corr3   res_*     80%     10.666   10.630    0.036   2.667   2.161      0.506   2.383     -0.098
-   u_corr3   scan_in   60%     8.000    5.151     2.849   5.333   2.648      2.685   2.597     1.201 
-   u_corr3   scan_out  60%     8.000    4.711     3.289   5.333   2.402      2.931   2.635     2.17  
+   u_corr0   win_*     50%     6.667    2.411     4.256   6.667   3.286      3.380   3.036     0.561 
+   u_corr0   ld_*      70%     9.333    6.613     2.720   4.000   2.826      1.173   2.713     1.174 
+   u_corr0   rst_n     50%     6.667    3.091     3.576   6.667   2.519      4.148   2.452     2.263 
+   u_corr0   res_*     80%     10.666   10.995    -0.329  2.667   2.161      0.506   2.450     -0.522
+   u_corr0   scan_in   60%     8.000    5.499     2.501   5.333   2.648      2.685   2.575     1.759 
+   u_corr0   scan_out  60%     8.000    4.355     3.645   5.333   2.402      2.931   2.656     1.66  
+   u_corr1   win_*     50%     6.667    2.468     4.199   6.667   3.286      3.380   3.037     0.633 
+   u_corr1   ld_*      70%     9.333    6.096     3.237   4.000   2.826      1.173   2.711     1.5   
+   u_corr1   rst_n     50%     6.667    4.604     2.062   6.667   2.519      4.148   2.439     3.632 
+   u_corr1   res_*     80%     10.666   11.186    -0.520  2.667   2.161      0.506   2.450     -0.161
+   u_corr1   scan_in   60%     8.000    4.946     3.054   5.333   2.648      2.685   2.592     1.139 
+   u_corr1   scan_out  60%     8.000    3.984     4.016   5.333   2.402      2.931   2.658     1.495 
+   u_corr2   win_*     50%     6.667    3.436     3.230   6.667   3.286      3.380   3.073     0.697 
+   u_corr2   ld_*      70%     9.333    6.117     3.216   4.000   2.826      1.173   2.735     1.18  
+   u_corr2   rst_n     50%     6.667    4.745     1.922   6.667   2.519      4.148   2.452     3.763 
+   u_corr2   res_*     80%     10.666   11.121    -0.455  2.667   2.161      0.506   2.413     -0.072
+   u_corr2   scan_in   60%     8.000    5.902     2.098   5.333   2.648      2.685   2.644     1.352 
+   u_corr2   scan_out  60%     8.000    5.431     2.569   5.333   2.402      2.931   2.659     2.603 
+   u_corr3   win_*     50%     6.667    4.538     2.129   6.667   3.286      3.380   3.015     0.499 
+   u_corr3   ld_*      70%     9.333    7.290     2.043   4.000   2.826      1.173   2.698     1.183 
+   u_corr3   rst_n     50%     6.667    6.132     0.535   6.667   2.519      4.148   2.409     5.018 
+   u_corr3   res_*     80%     10.666   10.595    0.072   2.667   2.161      0.506   2.410     -0.217
+   u_corr3   scan_in   60%     8.000    5.117     2.883   5.333   2.648      2.685   2.621     1.129 
+   u_corr3   scan_out  60%     8.000    4.742     3.258   5.333   2.402      2.931   2.661     2.263 
    ========  ========  ======  =======  ========  ======  ======  =========  ======  ========  ======
 
 The early column is the room that the top leaves for the -min of 0: for an
@@ -350,20 +372,15 @@ input its earliest arrival after the mean clock, and for an output the time
 before the mean clock, hold uncertainty included, at which the top's hold
 requirement ends. A negative figure is a break. At ff_n40C_1v95 every setup
 share holds with 1.7 ns or more, and the early figures of the results are
--0.051 ns (``u_corr1``), -0.012 ns (``u_corr2``) and -0.089 ns
-(``u_corr3``).
+-0.195 ns (``u_corr0``), -0.061 ns (``u_corr1``), -0.046 ns (``u_corr2``)
+and -0.125 ns (``u_corr3``).
 
 Every share but the results therefore holds in all four instances at both
-corners and in both modes, with a worst margin of 0.465 ns (``rst_n`` of
-``u_corr3``). The flat setup slack is +0.048 ns at ss_100C_1v60 and +3.312
-ns at ff_n40C_1v95 in ``func``. Flat hold misses on one input port path at
-both corners (section 8). ``make flat-budget-bad`` gives the results 70% in
-a copy of the partition SDC and fails, as it must, on their top side against
-9.333 ns.
-
-Not yet run are the crossing check on a netlist and timing on a routed layout
-at any corner. The other estimates of sections 3 to 5 are to be replaced by
-the figures of those runs.
+corners and in both modes, with a worst margin of 0.535 ns (``rst_n`` of
+``u_corr3``). The flat setup slack is +0.103 ns at ss_100C_1v60 and +3.207
+ns at ff_n40C_1v95 in ``func``, and flat hold is +0.247 ns and +0.019 ns
+(section 8). ``make flat-budget-bad`` gives the results 70% in a copy of the
+partition SDC and fails, as it must, on their top side against 9.333 ns.
 
 8 Flat timing
 =============

@@ -143,6 +143,8 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    envelope ECO                                               pass 42                        take minutes, stopped
    trg_feco_4      top          +0.093     0.000      +0.007     \-         26         \-          \-      36-pass cap and a second route that
                    envelope ECO                                                                              restarted at 100, stopped
+   trg_budget_1    top result    \-         \-         \-         \-          not run    \-          \-      later result branches and hold
+                   budget                                                                                    against the -min: top side 11.931 ns
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement
@@ -172,4 +174,5 @@ views, and trg_signoff_1 flat timing with sign-off's parasitics of both
 levels ("Top sign-off runs"). corr_signoff_3 and corr_signoff_4 give
 sign-off's worst slack of the partition ("Partition sign-off"). trg_route_4
 gives the route stage's extracted timing on the views with wires, and
-trg_signoff_2 flat timing with sign-off's parasitics.
+trg_signoff_2 flat timing with sign-off's parasitics. trg_budget_1 is a probe of the routed top with no database written
+("Top result budget").

@@ -35,7 +35,7 @@ typical-only model, so paths through the SRAMs are estimates.
 | Sample clock, top | as above | +0.132 ns on the partition's views (func, ss); flat +0.103 ns | trg_signoff_11, flat |
 | Hold | 50 ps uncertainty, also at ff_n40C_1v95 | partition +0.051 ns; top +0.012 ns on the views; flat +0.247 ns at ss, +0.019 ns at ff | corr_signoff_5, trg_signoff_11, flat |
 | Port budgets | 65% in, 45% out, 40% on AHB-Lite | pass at both levels | corr_signoff_5, trg_signoff_11 |
-| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.186 ns against 10.666 ns, and up to 0.522 ns below the -min of 0 ns (open) | trg_signoff_11, flat |
+| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.186 ns against 10.666 ns, and up to 0.522 ns below the -min of 0 ns (open after three attempts) | trg_signoff_10, flat, trg_budget_1 |
 | Partition utilization | 50% at 2.5:1 | 50.42% routed, core 427.80 x 1,068.96 um, die 437.00 x 1,079.84 um | corr_signoff_5 |
 | Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_5, trg_signoff_11 |
 | Channels between partitions | at most 30 um | 10.12 um | trg_signoff_2 |
@@ -66,12 +66,15 @@ modes at ss_100C_1v60 and ff_n40C_1v95. What is open:
 
 - the partition's result budget: flat timing fails on it. The top side of
   the results group takes up to 11.186 ns against the 10.666 ns of its
-  share, and the top's result capture registers are clocked about 0.48 ns
-  after the partitions' registers at ss_100C_1v60 (6.030 against 5.550 to
-  5.601 ns), which breaks the -min of 0 at the result pins by up to
-  0.522 ns ("Pastor-TRG timing budgets", section 4). Closing it needs a new
-  result share in the partition's SDC and a rebuild of both levels, which
-  has not been run;
+  share, the partition side 2.161 ns, 13.347 ns together against the
+  13.333 ns period, and the top's late result capture clock breaks the -min
+  of 0 at the result pins by up to 0.522 ns ("Pastor-TRG timing budgets",
+  section 4). Three attempts have missed it: 85% outside on the partition
+  (its result ports missed setup by 0.371 ns), the top's 0.60 ns result
+  skew, and later result branches with hold repair against the -min on the
+  routed top (trg_budget_1, top side 11.931 ns after repair, run record
+  "Top result budget"). It stays open, and would close with a spare
+  pipeline cycle in stage n+7, which the frozen RTL does not have;
 - the worst slew of the top is 0.749 ns against 0.75 ns, so its margin is
   thin;
 - the partition's power at sign-off is that of its own testbench (28.57 mW
