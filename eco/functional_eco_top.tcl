@@ -6,10 +6,15 @@ source flow/common.tcl
 source flow/report.tcl
 source eco/eco_place.tcl
 
-# A shifted frozen cell costs as much as 40 um of displacement, not 10 um as
-# in the partition: every net of a shifted cell is routed again, and on the
-# top many of them cross the full spine.
-set eco_shift_cost_um 40.0
+# No frozen cell is shifted to make room, unlike in the partition: new and
+# resized cells take free sites only. The rows under the partitions are
+# packed with window registers and their buffers, and a push there carried
+# frozen cells up to 332 um along the row (trg_feco_5). Their nets then had
+# to reach the partition pins on met4 again, where the route left its last
+# shorts.
+proc eco_pushable {inst} {
+  return 0
+}
 
 set base_dir $::env(ECO_BASE)
 read_db $base_dir/6_final.odb
