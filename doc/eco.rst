@@ -614,9 +614,12 @@ partitions keep their cells. A frozen net whose every load takes the new
 value keeps its name and repeaters and only gets the new driver
 (``ld_valid``).
 
-New cells are placed in rows as in the partition (section 9.2), with a
-shifted frozen cell costing 40 um in place of 10 um, since every net of a
-shifted cell is routed again. Among the twelve frozen registers nearest a
+New cells are placed in rows as in the partition (section 9.2), but in
+free sites only: no frozen cell of the top is shifted. The rows under the
+partitions are packed with window registers and their buffers, and a push
+there carried frozen cells up to 332 um along the row, each of whose nets
+then had to reach the partition pins on met4 again (run record "Top
+envelope ECO", section 3). Among the twelve frozen registers nearest a
 new register on the same clock root, the new register takes the clock leaf
 that grows least and the shortest scan-enable net, because the router must
 lay every net that it joins again. It joins the scan chain of its own clock,

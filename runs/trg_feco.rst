@@ -3,12 +3,14 @@ Top envelope ECO
 =====================
 
 The runs below apply the envelope revision ("Pastor-TRG envelope revision")
-to the signed top of trg_eco_7 with ``make DESIGN=pastor_trg eco-top``, in a
-scratch folder that holds copies of its ``6_final.odb``, SPEF files and
-``1_synth.v``. Every session ran on 3 threads, with the frozen partition's
-views in place of the ECO partition's, which were not yet written. The
-scripts are those of commit 17a569e for trg_feco_1 to trg_feco_3 and of
-commit 9656a32 for trg_feco_4, with the changes each section names.
+to the signed top with ``make DESIGN=pastor_trg eco-top``, in a scratch
+folder that holds copies of its ``6_final.odb``, SPEF files and
+``1_synth.v``. Runs trg_feco_1 to trg_feco_4 took the top of trg_eco_7 and
+ran every session on 3 threads, with the scripts of commit 17a569e
+(trg_feco_1 to trg_feco_3) and 9656a32 (trg_feco_4). Runs trg_feco_5 on
+take the top of trg_eco_9, which trg_signoff_11 signed off, and run on 6
+threads (section 3). Every run read the frozen partition's LEF, Liberty
+files and GDS, since the ECO partition's views were not yet written.
 
 1 Cones
 =======
@@ -171,21 +173,137 @@ antenna count or instance count of the finished layout is given here.
    27      11
    ======  ===========
 
-3 Not run
-=========
-
-No run reached the finished layout, so ``6_final`` views, GDS, extraction
-of the ECO top and its sign-off (``signoff/pastor_trg_eco.toml``) were not
-run, and neither was flat timing with the four ECO partitions. The figures
-above are the sessions' own, before the route. The ECO partition's LEF and
-Liberty files were not yet written, so every run timed the top against the
-frozen partition's views. The base was the signed top of trg_eco_7, which
-the top's build has since written again.
-
-The second route after the first one's cut-off lost ground, so the last
-step needs another approach: the first route's database written as it
-stands and its remaining violations inspected by type and place before any
-wires are removed.
 
 trg_feco_4 was stopped in its second route at 26 violations, before its
-diode round, fill, views and GDS, so no ECO top exists to sign off.
+diode round, fill, views and GDS.
+
+3 Route on the signed top of trg_eco_9
+======================================
+
+3.1 Early runs
+--------------
+
+Runs trg_feco_5 and trg_feco_6 are the ECO session up to its detailed
+route, which was stopped after pass 3 (``-droute_end_iter 3``) with a DRC
+report after every pass. Both sessions also wrote the database as it
+entered the router and listed the nets without wires and the frozen cells
+that had changed. trg_feco_5 ran the scripts of trg_feco_4 (commit
+9656a32), and trg_feco_6 those of commit 0653423, which holds the fix of
+section 3.3. The patch and
+repair came out alike in both and in trg_feco_7: 64 cells added, one
+register removed, 36 drivers resized and 33 buffers added on 12 nets by
+the slew repair, two cells resized for setup and two hold buffers. On the
+merged extraction and estimates, repair took the slew pins from 135 to 0,
+the capacitance pins from 13 to 0, setup at ss_100C_1v60 from -5.730 to
++0.090 ns and hold at ff_n40C_1v95 from -0.184 to +0.011 ns. The base of
+trg_eco_9 already had no slew pin, where the base of trg_feco_4 had 431.
+
+3.2 Cause
+---------
+
+The frozen top's own ECO stage does not start from few violations either.
+Its first pass in trg_eco_9 routed 151 nets and began at 5,680 violations,
+and only its later passes, with 14 and 2 nets, began at 311 and 52. The
+router's passes 0 to 2 run in its incremental mode, in which every net that
+has wires is a fixed obstacle and only the nets without wires are laid, so
+the count at pass 0 grows with the nets to route and with how packed their
+rows are (20 to 38 violations per net in every run below). From pass 3 the
+router also rips up frozen wires next to a violation. A start in the
+thousands is therefore expected for some 200 nets, and what decides the run
+time is the tail, which in trg_feco_4 was four met4 shorts that did not
+clear from pass 21 to pass 36.
+
+The nets entering the router and the frozen cells that changed are compared
+below. Every net without wires had guides from the incremental global
+route in every run.
+
+.. table:: State at the start of the detailed route
+
+   ================================  ===============  ===============  ===============
+   Figure                            trg_eco_9,       trg_feco_5       trg_feco_6
+                                     first pass
+   ================================  ===============  ===============  ===============
+   Cells new, resized or moved       67               129              111
+   Frozen cells shifted              0                19               0
+   Largest move of a frozen cell     42.7 um          332.1 um         11.0 um
+   Nets unwired by the script        0                134              95
+   Nets to route                     151              231              193
+   Threads                           8                6                6
+   ================================  ===============  ===============  ===============
+
+In trg_eco_9 the 151 nets had already lost their wires when the stage's own
+loop ran, and 42.7 um is the largest legalization move of a resized cell.
+In trg_feco_6 the 11.0 um is the legalization of the upsized
+``u_ctrl.sync_rst_n_reg``.
+
+The DRC reports of trg_feco_5 place most violations in the spine rows
+under the partitions (y = 1,200 to 1,320 um) and in the AHB strip
+(y < 200 um), where the new configuration registers sit. After pass 3, 70
+of them were shorts with the partitions' obstructions (``u_corr0``,
+``u_corr1``) or the supply on met4, on nets such as
+``u_window0.samples[147]`` and ``net22605``. Those nets belong to frozen
+cells that eco/eco_place.tcl had shifted along ROW_472 (y = 1,294.72 um),
+the row just below the partitions' pin edge at y = 1,316.48 um:
+
+::
+
+    u_window1.samples\[22\]_reg sky130_fd_sc_hd__sdfxtp_1 946220 1294720 -> 614100 1294720
+    place21907 sky130_fd_sc_hd__buf_2 892400 1294720 -> 607660 1294720
+    ANTENNA_1749 sky130_fd_sc_hd__diode_2 915400 1294720 -> 609500 1294720
+
+The push of eco_place carries a movable cell past every cell that it may
+not move (cells on port nets or on nets over 200 um, of which these rows
+hold many), so a cell can travel along a packed row until it meets a gap. The session reported only the largest move of a new cell (181.7 um),
+not these shifts. Every net of a shifted cell is routed again, and the
+window bus and partition pin nets among them end on met4 pins 0.3 um wide
+at the partition edge, which is where trg_feco_4's last shorts stayed.
+
+3.3 Fix
+-------
+
+At the top no frozen cell is shifted: the session redefines
+``eco_pushable`` so that new and resized cells take free sites only. The
+largest distance of a new cell from its target stays at 203.9 um
+(``eco_65664_``) in the first placement and 181.7 um (``wire25732``) after
+repair, as in trg_feco_5. The partition keeps eco/eco_place.tcl as it is.
+
+The violations after each pass of the two early runs are listed below.
+
+.. table:: Violations of the detailed route by pass
+
+   ======================================  ===========  ===========
+   Figure                                  trg_feco_5   trg_feco_6
+   ======================================  ===========  ===========
+   Pass 0                                  5,029        3,858
+   Pass 1                                  2,183        1,661
+   Pass 2                                  1,988        1,437
+   Pass 3                                  1,226        770
+   met4 violations after pass 3            69           8
+   Partition obstruction after pass 3      70           0
+   Spine rows after pass 3                 864          566
+   AHB strip after pass 3                  205          170
+   ======================================  ===========  ===========
+
+3.4 Run trg_feco_7
+------------------
+
+trg_feco_7 is ``make DESIGN=pastor_trg eco-top`` with the scripts of
+commit 0653423, ``ECO_TOP_THREADS=6`` and the frozen partition views. Up to
+pass 3 its route is that of trg_feco_6. The passes after pass 9 ran on
+about one thread each (CPU time equal to elapsed time), up to 8 minutes a
+pass, since only a few dense regions still held violations.
+
+.. table:: Violations of the detailed route of trg_feco_7 by pass
+
+   ======  ===========
+   Pass    Violations
+   ======  ===========
+   0       3,858
+   3       770
+   6       560
+   9       496
+   10      219
+   12      178
+   14      159
+   ======  ===========
+
