@@ -641,12 +641,21 @@ The route is incremental, as in the top's ECO stage: every net of a new,
 moved or resized cell and every net whose pins changed loses its wires,
 ``global_route -end_incremental -allow_congestion`` routes them and
 ``detailed_route`` follows, then diode rounds with every cell locked. The
-router's last passes can spend minutes each on a few stubborn violations,
-so every detailed route stops after ``ECO_TOP_PASSES`` passes, and the nets
-that its report names at what is left lose their wires and are routed once
-more. In trg_feco_4 that second route started from 100 violations where the
-first had left 4, so this step is not yet a fix (run record "Top envelope
-ECO"). A detailed route that stops on a pin without an access point
+router's first three passes keep every wired net as it is and lay only the
+unwired ones, so the route starts from some 20 violations per routed net
+and converges once later passes may rip up frozen wires beside them. With
+no frozen cell shifted, the route of trg_feco_7 (193 nets) reached 0
+violations at pass 29 and its diode round at pass 16. Every detailed route
+still stops after ``ECO_TOP_PASSES`` passes, and the nets that its report
+names at what is left lose their wires and are routed once more, a step
+that no clean run has needed.
+
+The incremental global route takes the usage of the frozen nets from their
+stored guides, sees the spine as full, and with ``-allow_congestion`` routes
+the touched nets around it. In trg_feco_7 they came back 2.5 times as long
+as their pin boxes, some over ten times, which broke setup (-3.293 ns at
+ss_100C_1v60) and left 153 slew pins, so the route is clean but the timing
+of the ECO top is open (run record "Top envelope ECO", section 3.5). A detailed route that stops on a pin without an access point
 (DRT-1231) ends the session with code 3 after listing the pin's net, and
 the target runs the session again with that net's wires removed too.
 

@@ -288,22 +288,101 @@ The violations after each pass of the two early runs are listed below.
 ------------------
 
 trg_feco_7 is ``make DESIGN=pastor_trg eco-top`` with the scripts of
-commit 0653423, ``ECO_TOP_THREADS=6`` and the frozen partition views. Up to
-pass 3 its route is that of trg_feco_6. The passes after pass 9 ran on
-about one thread each (CPU time equal to elapsed time), up to 8 minutes a
-pass, since only a few dense regions still held violations.
+commit 0653423, ``ECO_TOP_THREADS=6`` and the frozen partition views, in
+/var/cache/pastor/scratch/teco2/trg_feco_7. Up to pass 3 its route is that
+of trg_feco_6. The first route reached 0 violations at pass 29, 71 minutes
+in, so the cut-off at 36 passes and the second route were not needed. From
+pass 9 on the passes ran on about one thread each (CPU time equal to
+elapsed time), up to 8 minutes a pass, since only a few dense regions still
+held violations. The diode round found 21 nets over their ratio, added 53
+diodes and routed again from 2,563 violations to 0 at pass 16, in 26
+minutes. Fill, views, extraction and GDS followed, and the session ended
+2 h 7 min after the patch. The violations after each pass are listed below.
 
-.. table:: Violations of the detailed route of trg_feco_7 by pass
+.. table:: Violations of the detailed routes of trg_feco_7 by pass
 
-   ======  ===========
-   Pass    Violations
-   ======  ===========
-   0       3,858
-   3       770
-   6       560
-   9       496
-   10      219
-   12      178
-   14      159
-   ======  ===========
+   ======  ===========  ===========
+   Pass    First route  Diode round
+   ======  ===========  ===========
+   0       3,858        2,563
+   1       1,661        848
+   3       770          452
+   5       612          361
+   8       542          138
+   10      219          99
+   12      178          3
+   14      159          2
+   16      65           0
+   18      20           \-
+   21      5            \-
+   27      1            \-
+   29      0            \-
+   ======  ===========  ===========
+
+The finish session's report on its own extraction is given below, against
+the signed top (trg_signoff_11, same sessions' figures for the base). Fillers
+are counted apart: 182,014 of the 182,269 fillers placed again stand where
+frozen ones stood.
+
+::
+
+    cells_added           159
+    cells_removed          14
+    cells_resized          12
+    cells_moved             0
+    fillers_added         255
+    fillers_removed       389
+    cells_changed         185
+    route_violations        0
+    antenna_nets            2
+    setup_slow_ns      -3.293
+    hold_slow_ns        0.245
+    setup_fast_ns       3.113
+    hold_fast_ns        0.011
+    slew_violations       153
+    cap_violations         11
+
+The 159 added cells are the 64 of the patch, 33 slew buffers, 2 hold
+buffers, 53 diodes and the 7 renamed registers under their new names, and
+the 14 removed cells are the removed register, 6 swept cells and the 7 old
+names.
+
+3.5 Long routes of the rerouted nets
+------------------------------------
+
+The route is clean, but the rerouted nets came back far longer than their
+pins need. The incremental global route ended with congestion,
+
+::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+since it takes the usage of every frozen net from the stored guides, and
+the spine is full in that model. With ``-allow_congestion`` it then routes
+the new nets around the spine, and the detailed route follows the guides.
+The 193 nets carry 89,694 um of wire for 35,421 um of pin box
+half-perimeter, 13 of them more than three times their box and 21 over
+1 mm. The ten frozen nets among them that had wires in the base went from
+6,634 um to 17,626 um. The longest are listed below, with the lengths
+taken from the two DEF files.
+
+.. table:: Longest rerouted nets of trg_feco_7
+
+   ===========================  ===========  ==========  ============
+   Net                          Routed um    Box um      Base um
+   ===========================  ===========  ==========  ============
+   ``ld_beat[2]``               4,783        633         \-
+   ``net24760``                 4,415        446         513
+   ``net25740`` (new)           4,032        204         \-
+   ``eco_01018_`` (new)         3,860        345         \-
+   ``net22338``                 3,823        215         352
+   ``net25745`` (new)           3,752        186         \-
+   ===========================  ===========  ==========  ============
+
+These wires account for the timing of the finish report. The worst setup
+path at ss_100C_1v60 (-3.293 ns, ``u_ctrl.sram_word[0]_reg`` to
+``u_ctrl.u_loader.beat_sum_q[10]_reg``) passes ``_73340_``, an inv_2 that
+drives 0.594 pF with a 4.229 ns slew on ``net22338``, and the slew pins
+reach 6.36 ns at ``eco_65665_/A``. The figures before the route, on the
+estimates of the touched nets, had been +0.090 ns of setup and no slew pin.
 
