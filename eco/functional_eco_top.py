@@ -241,6 +241,46 @@ def redrive(frozen, rewired):
 
 
 # ------------------------------------------------------------------------------
+# Leaves of the register cones
+# ------------------------------------------------------------------------------
+
+# Random patterns seldom hit a full address decode. hrdata[20:16] read the
+# new ENV_ALLOW field only when haddr selects its register, so the 4,096
+# patterns gave equal values, the cones stayed frozen and equivalence failed
+# on them (trg_feco_7). A register that the patterns leave unchanged but
+# whose revised cone reads a register or port that its frozen cone does not
+# stops the comparison. Leaves that only the frozen cone reads are allowed,
+# since synthesis drops redundant inputs (u_peak.history_candidate[0]_reg).
+def cone_leaves(netlist, name):
+    leaves = set()
+    seen = set()
+    pending = [net for pin, net in netlist.input_pins(name).items() if pin not in base.CLOCK_PINS]
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net not in netlist.driver:
+            if not net.startswith("1'b"):
+                leaves.add(net)
+            continue
+        driver, pin = netlist.driver[net]
+        if netlist.is_register(driver):
+            leaves.add(f"{driver}/{pin}")
+            continue
+        pending.extend(netlist.input_pins(driver).values())
+    return leaves
+
+
+def unseen_changes(frozen, revised, changed):
+    found = []
+    for name in sorted(set(frozen.registers()) & set(revised.registers()) - set(changed)):
+        if cone_leaves(revised, name) - cone_leaves(frozen, name):
+            found.append(name)
+    return found
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -272,6 +312,9 @@ def main():
         netlist.simulate(leaf_value, mask)
 
     changed, added, removed, ports = base.compare(frozen, revised)
+    unseen = unseen_changes(frozen, revised, changed)
+    if unseen:
+        raise SystemExit(f"cones that read new leaves but compare equal on the patterns: {' '.join(unseen)}")
     registers, rewired, gates, port_rows = base.build_patch(frozen, revised, changed, added, ports, mask)
     rewired, redriven = redrive(frozen, rewired)
     base.write_patch(arguments.patch, removed, registers, rewired, gates, port_rows)
