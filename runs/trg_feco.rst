@@ -386,3 +386,85 @@ drives 0.594 pF with a 4.229 ns slew on ``net22338``, and the slew pins
 reach 6.36 ns at ``eco_65665_/A``. The figures before the route, on the
 estimates of the touched nets, had been +0.090 ns of setup and no slew pin.
 
+4 Sign-off of trg_feco_7
+========================
+
+The layout of trg_feco_7 was judged with the copy of
+signoff/pastor_trg_eco.toml that ``make eco-top`` writes into its folder,
+``signoff run ... -j 3`` in a folder of its own (so_feco7), without
+``--record``. It read the frozen partition's LEF, Liberty and GDS, and gave
+SIGNOFF FAIL with 21 checks passed: lock, design, size, structure,
+crossings, frozen, placement, grid, macros, routing, drc, lvs, ir, power,
+corners, parasitics, constrained, exceptions, sdc, levels and goals. The
+goal of fewer than 1,000 changed instances holds with 136 (106 added, 14
+removed, 12 resized, 4 moved, as the sign-off counts them), and the frozen
+ports, pins, pin order and outline are kept. The failing checks are listed
+below.
+
+.. table:: Failing checks of the sign-off of trg_feco_7
+
+   ===========  =====================================================================
+   Check        Figures
+   ===========  =====================================================================
+   slack        setup func ss_100C_1v60 -3.308 ns, 25 of 8,002 endpoints, TNS
+                -43.41 ns (``u_ctrl.sram_word[0]_reg`` to
+                ``u_ctrl.u_loader.beat_sum_q[10]_reg``); setup at tt +2.425 ns
+                and ff +3.084 ns; hold +0.245 ns at ss and +0.012 ns at ff
+   electrical   153 slew pins at ss_100C_1v60 (worst 6.367 ns at
+                ``eco_65665_/A``), 45 at tt, 39 at ff; 11 capacitance pins at ss
+                (worst 732.7 fF for 341.5 fF at ``u_ctrl.loader_config_reg/Q``),
+                7 at tt, 2 at ff; the same in shift mode
+   clocks       clock slew 251.93 ps at tt (limit 150 ps) at
+                ``u_ctrl.loader_config_reg/CLK``, 9 of 2,690 pins
+   antenna      2 nets: ``net25729`` on met5 (ratio 3,654.64 for 3,482.36),
+                ``net25321`` on met2 (561.72 for 400.00)
+   equiv        5 of 2,690 registers differ from the revised synthesis:
+                ``hrdata[16]_reg`` to ``hrdata[20]_reg``
+   rtl          the same 5 registers differ, 64 are unmatched and 159 undecided
+   gatesim      the final netlist fails test=bus, test=sample_reset and
+                test=ranges ("THETA reads 000003ff after writing all ones"), and
+                both netlists fail test=cases
+   bench        test=cases: ``tests/cases/allow_0_expected.hex`` not found
+   coverage     not run: test=cases fails as in bench
+   mutants      not run: test=cases fails with no mutant on
+   record       runs/signoff.csv has no row for pastor_trg_eco
+   ===========  =====================================================================
+
+Slack, electrical, clocks and antenna follow from the long routes of
+section 3.5. Equiv, rtl and the THETA readback of gatesim have one cause in
+the patch: the revised cone of ``hrdata[16]_reg`` reads ``haddr[14:0]`` and
+the new ``u_ctrl.config_image[31]_reg``, where the frozen cone reads
+neither, but the random patterns of eco/functional_eco_top.py never hit
+the address of the register that holds ENV_ALLOW, so those five cones
+compared equal and were not copied. The comparison now stops with the names
+of such registers (commit e06f46f), so ``make eco-top`` ends at the patch
+until the cones of ``hrdata[20:16]`` are copied.
+
+The bench runs from the project's root and reads ``tests/cases/`` there,
+where the revision's cases (``allow_0`` and the others that
+eco/envelope.patch adds) do not exist, so test=cases fails in bench,
+coverage, mutants and gatesim, whatever the layout. The same failure was
+seen in a first run of the function checks alone (so_feco7_function).
+
+5 Open
+======
+
+No ECO top is signed off. The open items are these, in the order in which
+they block:
+
+* The patch leaves the ENV_ALLOW readback of ``hrdata[20:16]`` unchanged.
+  The comparison must reach the register's address, for example with
+  patterns that enumerate the AHB address, and the generator now stops
+  there.
+* The incremental global route detours the rerouted nets around the spine
+  (section 3.5), which breaks setup, slew, capacitance, clock slew and two
+  antenna ratios. Two ways remain untried: guides for the touched nets made
+  from their own pin boxes in place of the congested global route, or a
+  sizing pass on the routed parasitics as in the frozen top's ECO stage.
+* The ECO top's bench cannot read the revision's case files from the
+  project root.
+* Flat timing with the four ECO partitions was not run, and every run used
+  the frozen partition's views, since the ECO partition's LEF and Liberty
+  files were not written in time.
+* The route of trg_feco_7 took 71 minutes for its first detailed route and
+  26 for its diode round on 6 threads.
