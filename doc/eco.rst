@@ -604,6 +604,14 @@ registers of ``u_ctrl.u_loader.square_q`` compared as changed and 1,368
 gates were to be copied, where the match leaves 44 gates, 20 added
 registers, one removed and seven renamed (run record "Top envelope ECO").
 
+Random patterns seldom reach a full address decode. The revised cones of
+``hrdata[20:16]`` read the new ENV_ALLOW field only when ``haddr`` selects
+its register, so they compared equal, were left frozen and failed
+equivalence in trg_feco_7. A register that the patterns leave unchanged but
+whose revised cone reads a register or port that its frozen cone does not
+therefore stops the comparison with its name. Leaves that only the frozen
+cone reads are allowed, since synthesis drops redundant inputs.
+
 10.3 Layout
 -----------
 
@@ -669,3 +677,8 @@ data of the crossing are named as in the revised netlist, where
 ``config_new`` holds all 36 bits. Its ``[frozen]`` table compares the result
 with the signed top database and keeps ports, pins, pin order and outline,
 and ``instances_changed`` must stay below 1,000.
+
+The top's bench runs from the project's root and reads its case files from
+``tests/cases`` there, where the cases that the revision adds do not exist,
+so test=cases fails in bench, coverage, mutants and gatesim of this
+configuration until the bench can find them.
