@@ -288,16 +288,16 @@ The violations after each pass of the two early runs are listed below.
 ------------------
 
 trg_feco_7 is ``make DESIGN=pastor_trg eco-top`` with the scripts of
-commit 0653423, ``ECO_TOP_THREADS=6`` and the frozen partition views, in
-/var/cache/pastor/scratch/teco2/trg_feco_7. Up to pass 3 its route is that
-of trg_feco_6. The first route reached 0 violations at pass 29, 71 minutes
-in, so the cut-off at 36 passes and the second route were not needed. From
+commit 0653423, ``ECO_TOP_THREADS=6`` and the frozen partition views. Up
+to pass 3 its route is that of trg_feco_6. The first route reached 0
+violations at pass 29 after 70 minutes of detailed routing, so the cut-off
+at 36 passes and the second route were not needed. From
 pass 9 on the passes ran on about one thread each (CPU time equal to
 elapsed time), up to 8 minutes a pass, since only a few dense regions still
 held violations. The diode round found 21 nets over their ratio, added 53
-diodes and routed again from 2,563 violations to 0 at pass 16, in 26
-minutes. Fill, views, extraction and GDS followed, and the session ended
-2 h 7 min after the patch. The violations after each pass are listed below.
+diodes and routed again from 2,563 violations to 0 at pass 16, in 23
+minutes. Fill, views, extraction and GDS followed, and the GDS was written
+1 h 45 min after the patch. The violations after each pass are listed below.
 
 .. table:: Violations of the detailed routes of trg_feco_7 by pass
 
@@ -308,7 +308,7 @@ minutes. Fill, views, extraction and GDS followed, and the session ended
    1       1,661        848
    3       770          452
    5       612          361
-   8       542          138
+   8       517          138
    10      219          99
    12      178          3
    14      159          2
@@ -319,8 +319,7 @@ minutes. Fill, views, extraction and GDS followed, and the session ended
    29      0            \-
    ======  ===========  ===========
 
-The finish session's report on its own extraction is given below, against
-the signed top (trg_signoff_11, same sessions' figures for the base). Fillers
+The finish session's report, on its own extraction, is given below. Fillers
 are counted apart: 182,014 of the 182,269 fillers placed again stand where
 frozen ones stood.
 
@@ -391,7 +390,7 @@ estimates of the touched nets, had been +0.090 ns of setup and no slew pin.
 
 The layout of trg_feco_7 was judged with the copy of
 signoff/pastor_trg_eco.toml that ``make eco-top`` writes into its folder,
-``signoff run ... -j 3`` in a folder of its own (so_feco7), without
+``signoff run ... -j 3`` in a folder of its own, without
 ``--record``. It read the frozen partition's LEF, Liberty and GDS, and gave
 SIGNOFF FAIL with 21 checks passed: lock, design, size, structure,
 crossings, frozen, placement, grid, macros, routing, drc, lvs, ir, power,
@@ -444,7 +443,7 @@ The bench runs from the project's root and reads ``tests/cases/`` there,
 where the revision's cases (``allow_0`` and the others that
 eco/envelope.patch adds) do not exist, so test=cases fails in bench,
 coverage, mutants and gatesim, whatever the layout. The same failure was
-seen in a first run of the function checks alone (so_feco7_function).
+seen in a first run of the function checks alone.
 
 5 Open
 ======
@@ -466,5 +465,5 @@ they block:
 * Flat timing with the four ECO partitions was not run, and every run used
   the frozen partition's views, since the ECO partition's LEF and Liberty
   files were not written in time.
-* The route of trg_feco_7 took 71 minutes for its first detailed route and
-  26 for its diode round on 6 threads.
+* The route of trg_feco_7 took 70 minutes for its first detailed route and
+  23 for its diode round on 6 threads.
