@@ -134,8 +134,8 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: platform synth floorplan scan pdn global_place place cts global_route route eco finish gds views \
-  flat-views image
+.PHONY: platform synth floorplan scan pdn global_place place cts global_route route eco_stage finish gds \
+  views flat-views image
 
 platform: $(SRAM_LEF) $(SRAM_LIB)
 synth: $(OUT)/1_synth.v
@@ -147,7 +147,7 @@ place: $(OUT)/5_place.odb
 cts: $(OUT)/6_1_cts.odb
 global_route: $(OUT)/6_2_1_grt.odb
 route: $(OUT)/6_2_route.odb
-eco: $(OUT)/6_3_eco.odb
+eco_stage: $(OUT)/6_3_eco.odb
 finish: $(OUT)/6_final.odb
 
 $(SRAM_LEF) $(SRAM_LIB) &: scripts/prepare_platform.sh
@@ -386,20 +386,25 @@ handoff:
 # Sign-off rebuild
 # ------------------------------------------------------------------------------
 
-# Every level from the committed files to GDS, the sign-off command on each,
+# Every level from the committed files to GDS and both levels of the
+# envelope revision from them, the sign-off command on each configuration,
 # then the project's own scripts on the final netlists. The summary lists each
 # verdict and each script's result, and the target fails unless every level
 # says SIGNOFF PASS and every script passes.
 SUMMARY := build/signoff/summary.txt
 
 .PHONY: signoff
-signoff: handoff
+signoff: handoff eco
 	@mkdir -p build/signoff
 	@rm -f $(SUMMARY)
 	-signoff run signoff/pastor_corr.toml -j 8 --record > build/signoff/pastor_corr.log 2>&1
-	@echo "pastor_corr  $$(tail -n 1 build/signoff/pastor_corr.log)" >> $(SUMMARY)
+	@echo "pastor_corr      $$(tail -n 1 build/signoff/pastor_corr.log)" >> $(SUMMARY)
 	-signoff run signoff/pastor_trg.toml -j 8 --record > build/signoff/pastor_trg.log 2>&1
-	@echo "pastor_trg   $$(tail -n 1 build/signoff/pastor_trg.log)" >> $(SUMMARY)
+	@echo "pastor_trg       $$(tail -n 1 build/signoff/pastor_trg.log)" >> $(SUMMARY)
+	-signoff run $(ECO_PART_OUT)/pastor_corr_eco.toml -j 8 --record > build/signoff/pastor_corr_eco.log 2>&1
+	@echo "pastor_corr_eco  $$(tail -n 1 build/signoff/pastor_corr_eco.log)" >> $(SUMMARY)
+	-signoff run $(ECO_TOP_OUT)/pastor_trg_eco.toml -j 8 --record > build/signoff/pastor_trg_eco.log 2>&1
+	@echo "pastor_trg_eco   $$(tail -n 1 build/signoff/pastor_trg_eco.log)" >> $(SUMMARY)
 	@for check in flat flat-bad flat-budget-bad measure measure-bad scan-shift scan-shift-bad four-state four-state-bad; do \
 	  if $(MAKE) --no-print-directory SIM_STAGE=6_final EXPORT_STAGE=6_final FLAT_SOURCE=signoff \
 	      $$check > build/signoff/$$check.log 2>&1; then \

@@ -453,16 +453,26 @@ sessions listed below, each reading the database that the one before wrote.
                                     placement of new and resized cells and a
                                     route of the changed nets, with diode
                                     rounds in pass 3 only
-   eco/functional_eco_finish.tcl    fill, views, extraction and the report of
+   eco/functional_eco_sizing.tcl,   on the routed parasitics: drivers of nets
+   passes 1 and 2                   over the slew or capacitance limit take a
+                                    larger size (a register gets a buffer
+                                    beside it instead), clock leaves over
+                                    0.20 ns at ss take clkbuf_16 where the
+                                    free sites beside the driver hold it and
+                                    are otherwise split in two, hold repair,
+                                    route of the changed nets and diode rounds
+   eco/functional_eco_finish.tcl    fill, extraction and the report of
                                     changes against the frozen database
    ===============================  ===========================================
 
 Every session reads the SDC with ``::clock_tree_built`` set, so that the port
 budgets are taken against the built tree as in the routed stages of the
 flow. ``ECO_PART_OUT`` names the output folder and ``ECO_THREADS`` the
-threads of each session. The GDS is streamed from the final DEF, and
+threads of each session. The GDS is streamed from the final DEF,
+``eco-partition-views`` writes the abstract and the Liberty view of each
+corner for the top as the flow writes the frozen ones, and
 ``eco-partition-config`` writes the folder's copy of the sign-off
-configuration.
+configuration. ``make eco`` runs the partition and then the top.
 
 9.2 Placement of changed cells
 ------------------------------

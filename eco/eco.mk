@@ -164,6 +164,17 @@ eco-sim-frozen: $(ECO_OUT)/sim_frozen/.built
 eco-test: eco-model eco-frozen-cases eco-model-bad eco-sim eco-sim-frozen
 
 # ------------------------------------------------------------------------------
+# Functional ECO of both levels
+# ------------------------------------------------------------------------------
+
+# The partition first, from its signed database, then the top from its own
+# on the patched partition's views.
+.PHONY: eco
+eco:
+	$(MAKE) DESIGN=pastor_corr eco-partition
+	$(MAKE) DESIGN=pastor_trg eco-top
+
+# ------------------------------------------------------------------------------
 # Functional ECO of the partition
 # ------------------------------------------------------------------------------
 
@@ -173,9 +184,13 @@ ECO_BASE     ?= $(CORR_DIR)
 ECO_PART_OUT ?= build/pastor_corr_eco
 ECO_THREADS  ?= 4
 
-.PHONY: eco-partition eco-partition-config
+.PHONY: eco-partition eco-partition-config eco-partition-views
 
-eco-partition: $(ECO_PART_OUT)/6_final.odb $(ECO_PART_OUT)/6_final.gds eco-partition-config
+ECO_PART_VIEWS := $(ECO_PART_OUT)/pastor_corr.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_PART_OUT)/pastor_corr_$(corner).lib)
+
+eco-partition: $(ECO_PART_OUT)/6_final.odb $(ECO_PART_OUT)/6_final.gds eco-partition-config \
+  eco-partition-views
 
 # The revised RTL goes through the partition's own synthesis and settings,
 # so that its register names match the frozen netlist's.
@@ -191,21 +206,46 @@ $(ECO_PART_OUT)/eco_patch.tcl: eco/functional_eco.py $(ECO_BASE)/1_synth.v $(ECO
 	  --revised $(ECO_PART_OUT)/eco_1_synth.v --patch $@ --report $(ECO_PART_OUT)/eco_cones.rpt
 
 # The patch and its route run in one session, each of the three repair
-# passes with its route in another (antenna rounds in the last), and the
-# fill and views in a last one. The sessions' output goes to their logs,
+# passes with its route in another (antenna rounds in the last), the sizing
+# of drivers on the routed nets in another, and the fill and views in a
+# last one. The sessions' output goes to their logs,
 # since a Tcl error is printed there and not to the -log file.
 ECO_OPENROAD = ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PART_OUT)/eco_patch.tcl OUT_DIR=$(ECO_PART_OUT) \
   THREADS=$(ECO_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
-$(ECO_PART_OUT)/6_final.odb: eco/functional_eco.tcl eco/functional_eco_repair.tcl \
-    eco/functional_eco_finish.tcl eco/eco_place.tcl flow/common.tcl flow/report.tcl \
+$(ECO_PART_OUT)/eco_4_repair.odb: eco/functional_eco.tcl eco/functional_eco_repair.tcl \
+    eco/eco_place.tcl flow/common.tcl flow/report.tcl \
     $(ECO_PART_OUT)/eco_patch.tcl $(ECO_BASE)/6_final.odb $(SDC_FILE)
 	$(ECO_OPENROAD) eco/functional_eco.tcl > $(ECO_PART_OUT)/eco_1.log 2>&1
 	ECO_PASS=1 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_2_repair.log 2>&1
 	ECO_PASS=2 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_3_repair.log 2>&1
 	ECO_PASS=3 $(ECO_OPENROAD) eco/functional_eco_repair.tcl > $(ECO_PART_OUT)/eco_4_repair.log 2>&1
+
+# Drivers of the nets that the last pass's route left over the limits are
+# sized on the routed parasitics, in two passes.
+$(ECO_PART_OUT)/eco_5_sizing.odb: eco/functional_eco_sizing.tcl eco/eco_place.tcl flow/common.tcl \
+    flow/report.tcl $(ECO_PART_OUT)/eco_4_repair.odb $(SDC_FILE)
+	ECO_PASS=1 $(ECO_OPENROAD) eco/functional_eco_sizing.tcl > $(ECO_PART_OUT)/eco_5_sizing_1.log 2>&1
+	ECO_PASS=2 $(ECO_OPENROAD) eco/functional_eco_sizing.tcl > $(ECO_PART_OUT)/eco_5_sizing.log 2>&1
+
+$(ECO_PART_OUT)/6_final.odb: eco/functional_eco_finish.tcl flow/common.tcl flow/report.tcl \
+    $(ECO_PART_OUT)/eco_5_sizing.odb $(SDC_FILE)
 	$(ECO_OPENROAD) eco/functional_eco_finish.tcl > $(ECO_PART_OUT)/eco.log 2>&1
 	cat $(ECO_PART_OUT)/eco.rpt
+
+# Views of the patched partition for the top, written as the flow writes the
+# frozen ones: the abstract, and each corner's Liberty in a session of its
+# own.
+eco-partition-views: $(ECO_PART_VIEWS)
+
+$(ECO_PART_OUT)/pastor_corr.lef: flow/abstract.tcl flow/common.tcl $(ECO_PART_OUT)/6_final.odb
+	OUT_DIR=$(ECO_PART_OUT) VIEW_SOURCE=6_final $(OPENROAD) -log $(ECO_PART_OUT)/abstract.log \
+	  flow/abstract.tcl > /dev/null
+
+$(ECO_PART_OUT)/pastor_corr_%.lib: flow/timing_model.tcl flow/common.tcl $(ECO_PART_OUT)/6_final.odb \
+    $(SDC_FILE)
+	OUT_DIR=$(ECO_PART_OUT) VIEW_SOURCE=6_final VIEW_CORNER=$* $(OPENROAD) \
+	  -log $(ECO_PART_OUT)/timing_model_$*.log flow/timing_model.tcl > /dev/null
 
 # The stream takes its own copy of the platform's layer file, with the LEFs
 # named by full path as in the flow.

@@ -830,3 +830,58 @@ run again. The worst slew is the one that corr_feco_6 found
 (``eco_33140_/B`` behind ``eco_33139_``), and the clock pins over 150 ps
 are the shadow register leaves that the passes route again. The ECO is not
 signed off.
+
+Run corr_feco_8
+---------------
+
+corr_feco_7 left 29 slew pins, 2 capacitance pins and 93 clock pins over
+150 ps at tt, all on nets that the last repair pass routed again: its
+repair sizes on Steiner estimates and cannot see the detours of the
+congested load bus corner. corr_feco_8 adds a stage after pass 3,
+``eco/functional_eco_sizing.tcl``, which sizes on the routed parasitics
+instead, as the frozen top's ECO stage does. It ran on corr_feco_7's
+``eco_4_repair`` database with the stage's own recipe line on 6 threads;
+``make eco-partition`` itself was not run, since a new commit rebuilds the
+whole ECO from the patch (about 3 h 40 min). Three tries were made:
+
+.. table:: Tries of the sizing stage on corr_feco_7 (flow's extraction, ss_100C_1v60)
+
+   ==============================  ==========  ===========  ===========  ===========
+   Figure                          Before      Try 1        Try 2        Try 3
+   ==============================  ==========  ===========  ===========  ===========
+   Slew pins                       29          102          15           41 / 20
+   Capacitance pins                2           14           0            4 / 0
+   Worst clock pin slew            0.331 ns    0.343 ns     0.330 ns     0.565 /
+                                                                         0.203 ns
+   Setup WNS                       +0.361 ns   -0.312 ns    +0.361 ns    +0.360 /
+                                                                         +0.416 ns
+   Hold WNS, ff_n40C_1v95          +0.049 ns   +0.027 ns    +0.051 ns    +0.010 /
+                                                                         +0.032 ns
+   Cells new, resized or moved     \-          100          12           96 / 35
+   Nets routed again               \-          218          31           201 / 74
+   ==============================  ==========  ===========  ===========  ===========
+
+- Try 1 sized the drivers of the 29 slew pins (4 resized, 5 buffers beside
+  registers) and gave the 14 clock leaves over 0.20 ns at ss a clkbuf_16.
+  The legalizer made room for the wider clock drivers by shifting 72 cells
+  up to 84 um, and the 218 nets routed again came back on new detours with
+  102 slew pins.
+- Try 2 resized a clock driver only where the free sites beside it held the
+  wider cell, which none did. The signal fixes alone took the slew pins to
+  15 and the capacitance pins to 0, with the clock leaves unchanged.
+- Try 3 is the committed stage: a clock leaf with no room beside its driver
+  is split in two, a second clkbuf_8 on the same input net taking the
+  registers on the far side, and the stage runs twice, the second pass with
+  40% of the slew limit left for its own routes. Pass 1 split the 14 leaves
+  and added 62 hold buffers for the registers whose clock came earlier, but
+  the legalized half of ``clknet_leaf_186_clk_regs`` landed away from its
+  registers (0.565 ns). Pass 2 split three leaves again, resized one clock
+  driver in place and eight signal drivers, and ended with the figures on
+  the right.
+
+The 20 slew pins left (worst 1.37 ns at ``eco_33104_/Y``) are again nets
+that the pass routed afresh, among them the nets of the first pass's
+buf_2 buffers, sized on routes that pass 2 then changed. The finished
+layout has no route violation or antenna net, and the flow counts 752
+cells changed against the frozen partition (525 added, 25 removed, 41
+resized, 161 moved).

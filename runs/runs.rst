@@ -145,6 +145,12 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    envelope ECO                                                                              restarted at 100, stopped
    trg_budget_1    top result    \-         \-         \-         \-          not run    \-          \-      later result branches and hold
                    budget                                                                                    against the -min: top side 11.931 ns
+   trg_feco_5      top          +0.090     0.000      +0.011     \-         1,226 at   \-          \-      pushed frozen cells up to 332 um
+                   envelope ECO                                               pass 3                         under the partitions, stopped
+   trg_feco_6      top          +0.090     0.000      +0.011     \-         770 at     \-          \-      free-site placement: 0 shorts with
+                   envelope ECO                                               pass 3                         the partitions, stopped
+   trg_feco_7      sign-off      -3.308     -43.41     +0.012     GRT-0115    0          \-          \-      clean route, long reroutes; SIGNOFF
+                                                                                                             FAIL, hrdata[20:16] not equivalent
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement
