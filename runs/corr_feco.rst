@@ -885,3 +885,35 @@ buf_2 buffers, sized on routes that pass 2 then changed. The finished
 layout has no route violation or antenna net, and the flow counts 752
 cells changed against the frozen partition (525 added, 25 removed, 41
 resized, 161 moved).
+
+The sign-off (``signoff run build/pastor_corr_eco/pastor_corr_eco.toml -j 12
+--record``) gives SIGNOFF OPEN, with 28 checks passed and electrical open on
+the slew row of ``signoff/pending``:
+
+::
+
+    fail slew/func/ss_100C_1v60: 20 pins over; worst eco_33118_/B 1.372 ns (at most 0.75)
+    fail slew/func/tt_025C_1v80: 6 pins over; worst eco_33118_/B 0.7995 ns (at most 0.75)
+    SIGNOFF OPEN pastor_corr_eco (not signed off): 28 passed; open: electrical
+
+.. table:: Sign-off of corr_feco_7 and corr_feco_8
+
+   ==================================  ===============  ===============
+   Figure                              corr_feco_7      corr_feco_8
+   ==================================  ===============  ===============
+   Instances changed (goal < 1,000)    461              586
+   Setup WNS, worst                    +0.520 ns        +0.611 ns
+   Hold WNS, worst                     +0.049 ns        +0.031 ns
+   Slew pins over, ss / tt / ff        29 / 4 / 2       20 / 6 / 0
+   Worst slew, ss                      2.676 ns         1.372 ns
+   Capacitance pins over, ss           2                0
+   Clock pins over 150 ps, tt          93               0
+   Power                               29.04 mW         29.19 mW
+   Antenna, DRC, LVS, equiv, frozen    pass             pass
+   ==================================  ===============  ===============
+
+The capacitance and clock slew rows of ``signoff/pending`` are removed, and
+the slew row gives corr_feco_8's figures. The ECO partition is not signed
+off: its slew pins are the one class left. Its views (``make
+eco-partition-views``) have the frozen LEF's pins and were written from this
+layout, but the top's ECO has not yet been run on them.

@@ -151,6 +151,8 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    envelope ECO                                               pass 3                         the partitions, stopped
    trg_feco_7      sign-off      -3.308     -43.41     +0.012     GRT-0115    0          \-          \-      clean route, long reroutes; SIGNOFF
                                                                                                              FAIL, hrdata[20:16] not equivalent
+   corr_feco_8     sign-off      +0.611     0.000      +0.031     0           0          226,840     \-      sizing on routed parasitics, 586
+                                                                                                             instances: 20 slew pins left, OPEN
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

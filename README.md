@@ -85,23 +85,33 @@ modes at ss_100C_1v60 and ff_n40C_1v95. What is open:
 The envelope revision (ENV_ALLOW) is specified in "Pastor-TRG envelope
 revision" and kept as a patch in `eco/`, with its model, cases and benches
 (`make eco-test` passes). Its functional ECO on the signed partition
-(`make DESIGN=pastor_corr eco-partition`, about 3 h 40 min on 6 threads) ran
-end to end in corr_feco_7 at commit 46fb79e: equiv, frozen, antenna, DRC,
-LVS and port skew pass, with 461 instances changed (goal: under 1,000),
-setup +0.520 ns and hold +0.049 ns. Its sign-off
-(`signoff/pastor_corr_eco.toml`) leaves it SIGNOFF OPEN on the rows of
-`signoff/pending`: 29 slew pins (worst 2.676 ns at `eco_33140_/B`, behind a
-patch gate whose new route carries 93.9 fF), 2 capacitance pins and 93
-clock pins over 150 ps at tt_025C_1v80 on shadow register leaves that the
-passes route again (run record "Partition envelope ECO"). The partition ECO
-is not signed off.
+(`make DESIGN=pastor_corr eco-partition`, about 3 h 40 min on 6 threads for
+the patch and repair passes) ran end to end in corr_feco_7, and corr_feco_8
+added the stage that sizes drivers on the routed parasitics (commit
+8924c7e), run on corr_feco_7's last repair pass. Its sign-off
+(`signoff/pastor_corr_eco.toml`) gives SIGNOFF OPEN with 28 checks passed:
+equiv, frozen, clock slew, capacitance, antenna, DRC, LVS and port skew pass,
+with 586 instances changed (goal: under 1,000), setup +0.611 ns and hold
++0.031 ns, and 20 slew pins at ss_100C_1v60 and 6 at tt_025C_1v80 stay on
+the row of `signoff/pending` (worst 1.372 ns at `eco_33118_/B`, on nets that
+the pass routes again near the load bus corner; run record "Partition
+envelope ECO"). The partition ECO is not signed off.
 
 The top's envelope ECO (`make eco-top`, `eco/eco_top.mk`) compares the
-patched and frozen netlists with the SRAMs and partitions as black boxes and
-copies 44 gates and 20 registers into the signed top. Its detailed route of
-about 230 nets got down to 3 or 4 violations but no run reached fill, views
-or sign-off (trg_feco_1 to trg_feco_4, run record "Top envelope ECO"), so
-there is no ECO top. The hand-off and release 1.0 have not been done.
+patched and frozen netlists with the SRAMs and partitions as black boxes,
+copies the changed cones into the signed top of trg_eco_9 and places new
+cells on free sites only. In trg_feco_7 its detailed route of 193 nets
+reached 0 violations and the diode round 0, with 136 instances changed, but
+its scratch sign-off failed: the incremental global route laid the
+rerouted nets around the spine (setup -3.308 ns at ss, 153 slew pins, 11
+capacitance pins, clock slew 252 ps at tt, 2 antenna nets), the patch missed
+the cones of `hrdata[20:16]` (equiv fails on them), and the ECO bench cannot
+read the revision's case files (run record "Top envelope ECO"). The cone
+comparison now stops on such a cone, so `make eco-top`, `make eco` and
+`make signoff` stop at the top's patch until it copies them. That run timed
+the top against the frozen partition views; the patched partition's views
+(`make eco-partition-views`) were not yet used there, and flat timing with
+the ECO partitions was not run. There is no signed ECO top. The hand-off and release 1.0 have not been done.
 
 ## Layout of the repository
 
