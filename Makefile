@@ -355,32 +355,106 @@ ci-place: platform
 	$(MAKE) DESIGN=pastor_corr check-floorplan-bad CHECK_DB=build/pastor_corr/5_1_global_place.odb
 
 # ------------------------------------------------------------------------------
-# Hand-off views
+# Hand-off
 # ------------------------------------------------------------------------------
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF at the slow and fast
-# extraction and the SDC of each mode, for each level.
-HANDOFF := build/handoff
+# What chip assembly receives, from the envelope revision's databases. It
+# builds nothing: the ECO levels, their sign-off and the flat run with
+# REVISION=eco must be there already, and a missing input stops it.
+HANDOFF          := build/handoff
+HANDOFF_FLAT      = $(ECO_CHECK_OUT)/flat/signoff
+HANDOFF_SESSIONS := func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
+HANDOFF_REPORTS  := setup.rpt hold.rpt clocks.rpt annotation.rpt check_setup.rpt budgets.rpt figures.txt
+HANDOFF_SDC       = $(foreach level,$(1),$(foreach file,$(level).sdc $(level)_func.sdc $(level)_shift.sdc,\
+  $(level)/$(file):constraints/$(file)))
 
-.PHONY: handoff
+# Each entry is the file's place in the hand-off and its source
+HANDOFF_FILES = \
+  pastor_trg/pastor_trg.gds:$(ECO_TOP_OUT)/6_final.gds \
+  pastor_trg/pastor_trg.v:$(ECO_TOP_OUT)/6_final.v \
+  pastor_trg/pastor_trg_max.spef:$(ECO_TOP_OUT)/6_final_slow.spef \
+  pastor_trg/pastor_trg_min.spef:$(ECO_TOP_OUT)/6_final_fast.spef \
+  pastor_corr/pastor_corr.lef:$(ECO_PART_OUT)/pastor_corr.lef \
+  $(foreach corner,$(VIEW_CORNERS),pastor_corr/pastor_corr_$(corner).lib:$(ECO_PART_OUT)/pastor_corr_$(corner).lib) \
+  pastor_corr/pastor_corr.v:$(ECO_PART_OUT)/6_final.v \
+  pastor_corr/pastor_corr_max.spef:$(ECO_PART_OUT)/6_final_slow.spef \
+  pastor_corr/pastor_corr_min.spef:$(ECO_PART_OUT)/6_final_fast.spef \
+  pastor_corr/pastor_corr_budgets.txt:$(HANDOFF_FLAT)/budgets.txt \
+  $(call HANDOFF_SDC,pastor_trg pastor_corr) \
+  flat/summary.txt:$(HANDOFF_FLAT)/summary.txt \
+  $(foreach session,$(HANDOFF_SESSIONS),$(foreach report,$(HANDOFF_REPORTS),\
+    flat/$(session)/$(report):$(HANDOFF_FLAT)/$(session)/$(report))) \
+  eco/corr_feco.rst:runs/corr_feco.rst \
+  eco/trg_feco.rst:runs/trg_feco.rst \
+  eco/pastor_corr_eco.rpt:$(ECO_PART_OUT)/eco.rpt \
+  eco/pastor_trg_eco.rpt:$(ECO_TOP_OUT)/eco.rpt \
+  eco/pastor_corr_eco_signoff.json:$(ECO_CORR_SIGNOFF)/report.json \
+  eco/pastor_trg_eco_signoff.json:$(ECO_TOP_SIGNOFF)/report.json \
+  doc/integration.rst:doc/integration.rst \
+  doc/timing.rst:doc/timing.rst \
+  doc/eco.rst:doc/eco.rst
+
+.PHONY: handoff handoff-frozen
+
+# A clean flat session leaves check_setup.rpt empty.
 handoff:
+	@missing=0; \
+	for entry in $(HANDOFF_FILES); do \
+	  source=$${entry#*:}; \
+	  case $$source in */check_setup.rpt) test -f $$source ;; *) test -s $$source ;; esac \
+	    || { echo "hand-off input missing or empty: $$source"; missing=1; }; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "hand-off not written"; exit 1; fi
+
+# The flat reports must be those of the ECO levels' sign-off layouts, and
+# each sign-off report must name the database that is handed off.
+	@for session in $(HANDOFF_SESSIONS); do \
+	  figures=$(HANDOFF_FLAT)/$$session/figures.txt; \
+	  grep -Eq '^input_top_netlist +$(ECO_TOP_SIGNOFF)/layout/final\.v$$' $$figures \
+	    && grep -Eq '^input_corr_netlist +$(ECO_CORR_SIGNOFF)/layout/final\.v$$' $$figures \
+	    || { echo "$$figures: flat timing was not run on the ECO sign-off layouts"; exit 1; }; \
+	done
+	@python3 -c 'import hashlib, json, sys; \
+	  pairs = zip(sys.argv[1::2], sys.argv[2::2]); \
+	  stale = [report for report, database in pairs \
+	    if json.load(open(report)).get("inputs", {}).get(database) \
+	      != hashlib.sha256(open(database, "rb").read()).hexdigest()]; \
+	  [print(f"{report} was not made on the database handed off") for report in stale]; \
+	  sys.exit(1 if stale else 0)' \
+	  $(ECO_CORR_SIGNOFF)/report.json $(ECO_PART_OUT)/6_final.odb \
+	  $(ECO_TOP_SIGNOFF)/report.json $(ECO_TOP_OUT)/6_final.odb
+
+	rm -rf $(HANDOFF)
+	@for entry in $(HANDOFF_FILES); do \
+	  target=$(HANDOFF)/$${entry%%:*}; \
+	  mkdir -p $$(dirname $$target) && cp $${entry#*:} $$target || exit 1; \
+	  echo "$${entry%%:*}  $${entry#*:}" >> $(HANDOFF)/SOURCES; \
+	done
+	echo "commit  $$(git rev-parse HEAD)" >> $(HANDOFF)/SOURCES
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+
+# The frozen levels' views: GDS, LEF, Liberty at each corner, netlist, SPEF
+# at the slow and fast extraction and the SDC of each mode, for each level.
+HANDOFF_FROZEN := build/handoff_frozen
+
+handoff-frozen:
 	$(MAKE) DESIGN=pastor_corr gds views
 	$(MAKE) DESIGN=pastor_corr EXPORT_STAGE=6_final flat-views
 	$(MAKE) DESIGN=pastor_trg gds views
 	$(MAKE) DESIGN=pastor_trg EXPORT_STAGE=6_final flat-views
-	rm -rf $(HANDOFF)
+	rm -rf $(HANDOFF_FROZEN)
 	for level in pastor_corr pastor_trg; do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp build/$$level/$$level.lef $(HANDOFF)/$$level/ && \
-	  cp build/$$level/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/6_final_slow.spef $(HANDOFF)/$$level/$${level}_max.spef && \
-	  cp build/$$level/6_final_fast.spef $(HANDOFF)/$$level/$${level}_min.spef && \
+	  mkdir -p $(HANDOFF_FROZEN)/$$level && \
+	  cp build/$$level/6_final.gds $(HANDOFF_FROZEN)/$$level/$$level.gds && \
+	  cp build/$$level/$$level.lef $(HANDOFF_FROZEN)/$$level/ && \
+	  cp build/$$level/$${level}_*.lib $(HANDOFF_FROZEN)/$$level/ && \
+	  cp build/$$level/6_final.v $(HANDOFF_FROZEN)/$$level/$$level.v && \
+	  cp build/$$level/6_final_slow.spef $(HANDOFF_FROZEN)/$$level/$${level}_max.spef && \
+	  cp build/$$level/6_final_fast.spef $(HANDOFF_FROZEN)/$$level/$${level}_min.spef && \
 	  cp constraints/$$level.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc \
-	    $(HANDOFF)/$$level/ || exit 1; \
+	    $(HANDOFF_FROZEN)/$$level/ || exit 1; \
 	done
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF_FROZEN) && find . -type f | sort | xargs sha256sum > MANIFEST
 
 # ------------------------------------------------------------------------------
 # Sign-off rebuild
@@ -388,13 +462,32 @@ handoff:
 
 # Every level from the committed files to GDS and both levels of the
 # envelope revision from them, the sign-off command on each configuration,
-# then the project's own scripts on the final netlists. The summary lists each
-# verdict and each script's result, and the target fails unless every level
-# says SIGNOFF PASS and every script passes.
+# then the project's own scripts on the frozen and the ECO levels and the
+# hand-off. The summary lists each verdict and each result, and the target
+# fails unless every level says SIGNOFF PASS and every script passes.
 SUMMARY := build/signoff/summary.txt
 
+PROJECT_CHECKS := flat flat-bad flat-budget-bad measure measure-bad scan-shift scan-shift-bad \
+  four-state four-state-bad
+CHECK_SETTINGS_frozen := REVISION=frozen SIM_STAGE=6_final EXPORT_STAGE=6_final FLAT_SOURCE=signoff
+CHECK_SETTINGS_eco     = REVISION=eco CHECK_CORR_DIR=$(ECO_PART_OUT) CHECK_TOP_DIR=$(ECO_TOP_OUT) \
+  FLAT_SOURCE=signoff
+
+# $(1) is frozen or eco
+define check_loop
+	@mkdir -p build/signoff/checks_$(1)
+	@for check in $(PROJECT_CHECKS); do \
+	  log=build/signoff/checks_$(1)/$$check.log; \
+	  if $(MAKE) --no-print-directory $(CHECK_SETTINGS_$(1)) $$check > $$log 2>&1; then \
+	    printf '%-16s %-16s pass\n' $(1) $$check >> $(SUMMARY); \
+	  else \
+	    printf '%-16s %-16s FAIL (%s)\n' $(1) $$check $$log >> $(SUMMARY); \
+	  fi; \
+	done
+endef
+
 .PHONY: signoff
-signoff: handoff eco
+signoff: handoff-frozen eco
 	@mkdir -p build/signoff
 	@rm -f $(SUMMARY)
 	-signoff run signoff/pastor_corr.toml -j 8 --record > build/signoff/pastor_corr.log 2>&1
@@ -405,14 +498,13 @@ signoff: handoff eco
 	@echo "pastor_corr_eco  $$(tail -n 1 build/signoff/pastor_corr_eco.log)" >> $(SUMMARY)
 	-signoff run $(ECO_TOP_OUT)/pastor_trg_eco.toml -j 8 --record > build/signoff/pastor_trg_eco.log 2>&1
 	@echo "pastor_trg_eco   $$(tail -n 1 build/signoff/pastor_trg_eco.log)" >> $(SUMMARY)
-	@for check in flat flat-bad flat-budget-bad measure measure-bad scan-shift scan-shift-bad four-state four-state-bad; do \
-	  if $(MAKE) --no-print-directory SIM_STAGE=6_final EXPORT_STAGE=6_final FLAT_SOURCE=signoff \
-	      $$check > build/signoff/$$check.log 2>&1; then \
-	    echo "$$check  pass" >> $(SUMMARY); \
-	  else \
-	    echo "$$check  FAIL (build/signoff/$$check.log)" >> $(SUMMARY); \
-	  fi; \
-	done
+	$(call check_loop,frozen)
+	$(call check_loop,eco)
+	@if $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; then \
+	  printf '%-16s %-16s pass\n' eco handoff >> $(SUMMARY); \
+	else \
+	  printf '%-16s %-16s FAIL (%s)\n' eco handoff build/signoff/handoff.log >> $(SUMMARY); \
+	fi
 	@cat $(SUMMARY)
 	@! grep -v -E 'SIGNOFF PASS$$| pass$$' $(SUMMARY) > /dev/null
 

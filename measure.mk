@@ -10,26 +10,40 @@
 
 # FLAT_SOURCE=signoff reads the layout and parasitics of the sign-off runs of
 # both levels. FLAT_SOURCE=stage reads the exports of FLAT_STAGE that
-# flat-views writes into each level's folder. The SPEF names hold the shell
+# flat-views writes into each level's folder, or with REVISION=eco the final
+# netlist and SPEF files of each ECO database. The SPEF names hold the shell
 # variables corner or side, which the recipe sets for each session.
 FLAT_SOURCE   ?= signoff
 FLAT_STAGE    ?= 6_final
 FLAT_CLOCKS   ?= propagated
-FLAT_TOP_DIR  ?= build/pastor_trg
-FLAT_CORR_DIR ?= build/pastor_corr
+FLAT_THREADS  ?= 4
+
+ifeq ($(REVISION),eco)
+FLAT_OUT          := $(CHECK_OUT)/flat
+FLAT_TOP_DIR      ?= $(CHECK_TOP_DIR)
+FLAT_CORR_DIR     ?= $(CHECK_CORR_DIR)
+FLAT_TOP_SIGNOFF  := $(CHECK_TOP_SIGNOFF)
+FLAT_CORR_SIGNOFF := $(CHECK_CORR_SIGNOFF)
+else
+FLAT_OUT          := build/flat
+FLAT_TOP_DIR      ?= build/pastor_trg
+FLAT_CORR_DIR     ?= build/pastor_corr
+FLAT_TOP_SIGNOFF  := build/signoff/pastor_trg
+FLAT_CORR_SIGNOFF := build/signoff/pastor_corr
+endif
 
 ifeq ($(FLAT_SOURCE),stage)
-FLAT_RUN          := build/flat/$(FLAT_STAGE)
+FLAT_RUN          := $(FLAT_OUT)/$(FLAT_STAGE)
 FLAT_TOP_NETLIST  := $(FLAT_TOP_DIR)/$(FLAT_STAGE).v
 FLAT_CORR_NETLIST := $(FLAT_CORR_DIR)/$(FLAT_STAGE).v
 FLAT_TOP_SPEF     := $(FLAT_TOP_DIR)/$(FLAT_STAGE)_$$side.spef
 FLAT_CORR_SPEF    := $(FLAT_CORR_DIR)/$(FLAT_STAGE)_$$side.spef
 else
-FLAT_RUN          := build/flat/signoff
-FLAT_TOP_NETLIST  := build/signoff/pastor_trg/layout/final.v
-FLAT_CORR_NETLIST := build/signoff/pastor_corr/layout/final.v
-FLAT_TOP_SPEF     := build/signoff/pastor_trg/parasitics/$$corner.spef
-FLAT_CORR_SPEF    := build/signoff/pastor_corr/parasitics/$$corner.spef
+FLAT_RUN          := $(FLAT_OUT)/signoff
+FLAT_TOP_NETLIST  := $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_CORR_NETLIST := $(FLAT_CORR_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF     := $(FLAT_TOP_SIGNOFF)/parasitics/$$corner.spef
+FLAT_CORR_SPEF    := $(FLAT_CORR_SIGNOFF)/parasitics/$$corner.spef
 endif
 
 ifeq ($(FLAT_CLOCKS),ideal)
@@ -52,7 +66,7 @@ flat:
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORTS=$$session \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CORR_NETLIST=$(FLAT_CORR_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CORR_SPEF=$(FLAT_CORR_SPEF) \
-	      sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+	      sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	      > $$session/sta.log 2>&1; \
 	    echo $$? > $$session/exit_status; \
 	  done; \
@@ -66,32 +80,48 @@ flat:
 # Measurements
 # ------------------------------------------------------------------------------
 
-# Each level's stage can be set apart while the other is not yet routed.
+# Each level's stage can be set apart while the other is not yet routed. The
+# ECO databases have their final stage only. A database must be named as its
+# sign-off report names it, since the report's digest of that path is
+# checked.
 MEASURE_STAGE      ?= 6_final
 MEASURE_CORR_STAGE ?= $(MEASURE_STAGE)
 MEASURE_TOP_STAGE  ?= $(MEASURE_STAGE)
-MEASURE_BENCH      ?= build/signoff/pastor_trg/bench
 MEASURE_FLAT       ?= $(FLAT_RUN)
-MEASURE_OUT        := build/measure
+
+ifeq ($(REVISION),eco)
+MEASURE_CORR_DB      ?= $(CHECK_CORR_DIR)/6_final.odb
+MEASURE_TOP_DB       ?= $(CHECK_TOP_DIR)/6_final.odb
+MEASURE_CORR_SIGNOFF ?= $(CHECK_CORR_SIGNOFF)
+MEASURE_TOP_SIGNOFF  ?= $(CHECK_TOP_SIGNOFF)
+MEASURE_OUT          := $(CHECK_OUT)/measure
+MEASURE_RESULTS      := $(MEASURE_OUT)/levels
+else
+MEASURE_CORR_DB      ?= build/pastor_corr/$(MEASURE_CORR_STAGE).odb
+MEASURE_TOP_DB       ?= build/pastor_trg/$(MEASURE_TOP_STAGE).odb
+MEASURE_CORR_SIGNOFF ?= build/signoff/pastor_corr
+MEASURE_TOP_SIGNOFF  ?= build/signoff/pastor_trg
+MEASURE_OUT          := build/measure
+MEASURE_RESULTS      := $(MEASURE_OUT)/top_$(MEASURE_TOP_STAGE)_corr_$(MEASURE_CORR_STAGE)
+endif
+MEASURE_BENCH ?= $(MEASURE_TOP_SIGNOFF)/bench
 
 # Static drop of the top from the power of its sign-off run, fed at the ends
 # of its met5 straps (MEASURE_IR_FEED=pins feeds the whole strips instead),
 # added to the partition's own drop and held to 3% per rail
-MEASURE_TOP_SIGNOFF  ?= build/signoff/pastor_trg
-MEASURE_CORR_SIGNOFF ?= build/signoff/pastor_corr
-MEASURE_TECH_LEF     ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-MEASURE_IR_FEED      ?= ends
-MEASURE_IR_LIMIT     ?= 3.0
+MEASURE_TECH_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+MEASURE_IR_FEED  ?= ends
+MEASURE_IR_LIMIT ?= 3.0
 
-MEASURE_INPUTS := --corr-db build/pastor_corr/$(MEASURE_CORR_STAGE).odb \
-  --top-db build/pastor_trg/$(MEASURE_TOP_STAGE).odb --flat $(MEASURE_FLAT) \
+MEASURE_INPUTS := --corr-db $(MEASURE_CORR_DB) \
+  --top-db $(MEASURE_TOP_DB) --flat $(MEASURE_FLAT) \
   --top-power $(MEASURE_TOP_SIGNOFF)/power/instances.tsv --top-report $(MEASURE_TOP_SIGNOFF)/report.json \
   --limits signoff/pastor_trg.limits.toml --tech-lef $(MEASURE_TECH_LEF) \
   --ir-feed $(MEASURE_IR_FEED) --ir-limit $(MEASURE_IR_LIMIT)
 
 measure:
 	python3 scripts/measure.py report $(MEASURE_INPUTS) --corr-report $(MEASURE_CORR_SIGNOFF)/report.json \
-	  --bench $(MEASURE_BENCH) --out $(MEASURE_OUT)/top_$(MEASURE_TOP_STAGE)_corr_$(MEASURE_CORR_STAGE)
+	  --bench $(MEASURE_BENCH) --out $(MEASURE_RESULTS)
 
 # The measurement must fail on a workload log whose throughput line does not
 # read as a number, and on a partition report whose VPWR drop of 3.0% leaves
@@ -125,7 +155,7 @@ measure-bad:
 
 # One session must fail when an internal net of the partition has lost its
 # parasitics. The first D_NET without a port is cut from the partition SPEF.
-FLAT_BAD := build/flat/bad
+FLAT_BAD := $(FLAT_OUT)/bad
 
 flat-bad:
 	rm -rf $(FLAT_BAD)
@@ -138,7 +168,7 @@ flat-bad:
 	if FLAT_MODE=func FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORTS=$(FLAT_BAD)/session \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CORR_NETLIST=$(FLAT_CORR_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CORR_SPEF=$(FLAT_BAD)/corr.spef \
-	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_BAD)/sta.log 2>&1; then \
 	  echo "flat_timing.tcl passed a partition SPEF with a net cut out"; exit 1; \
 	elif awk '$$1 == "drivers_missing" && $$2 > 0 { found = 1 } END { exit !found }' \
@@ -153,7 +183,7 @@ flat-bad:
 # One session must fail when a partition budget is broken. The results get
 # 70% of the period outside, 9.333 ns, which the top side of stage n+7
 # overruns in every instance.
-FLAT_BUDGET_BAD ?= build/flat/budget-bad
+FLAT_BUDGET_BAD ?= $(FLAT_OUT)/budget-bad
 
 flat-budget-bad:
 	rm -rf $(FLAT_BUDGET_BAD)
@@ -166,7 +196,7 @@ flat-budget-bad:
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CORR_NETLIST=$(FLAT_CORR_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CORR_SPEF=$(FLAT_CORR_SPEF) \
 	    FLAT_BUDGET_SDC=$(FLAT_BUDGET_BAD)/pastor_corr.sdc \
-	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_BUDGET_BAD)/sta.log 2>&1; then \
 	  echo "flat_timing.tcl passed a result budget of 70%"; exit 1; \
 	elif grep -E '^FAIL +u_corr[0-3] results: top side .* over its outside budget of 9\.333 ns' \

@@ -2,8 +2,46 @@
 # sim.mk    Scan shift and four-state runs on placed netlists
 # ==============================================================================
 
-SIM_OUT   := build/sim
-SIM_STAGE ?= 5_place
+# ------------------------------------------------------------------------------
+# Levels checked
+# ------------------------------------------------------------------------------
+
+# REVISION=eco runs the project's checks on the envelope revision. Its final
+# netlists and parasitics are those of the ECO databases and their sign-off
+# folders, and every result goes to CHECK_OUT, so that the frozen results
+# are kept. measure.mk takes the same folders.
+REVISION ?= frozen
+
+ECO_CORR_SIGNOFF := build/signoff/pastor_corr_eco
+ECO_TOP_SIGNOFF  := build/signoff/pastor_trg_eco
+ECO_CHECK_OUT    := build/eco_checks
+
+ifeq ($(REVISION),eco)
+CHECK_CORR_DIR     ?= build/pastor_corr_eco
+CHECK_TOP_DIR      ?= build/pastor_trg_eco
+CHECK_CORR_SIGNOFF ?= $(ECO_CORR_SIGNOFF)
+CHECK_TOP_SIGNOFF  ?= $(ECO_TOP_SIGNOFF)
+CHECK_OUT          ?= $(ECO_CHECK_OUT)
+else ifneq ($(REVISION),frozen)
+$(error REVISION must be frozen or eco)
+endif
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+# The ECO databases hold their final netlists already, written by the ECO's
+# last session, so only the frozen levels are exported by stage.
+ifeq ($(REVISION),eco)
+SIM_OUT      := $(CHECK_OUT)/sim
+CORR_NETLIST := $(CHECK_CORR_DIR)/6_final.v
+TRG_NETLIST  := $(CHECK_TOP_DIR)/6_final.v
+else
+SIM_OUT      := build/sim
+SIM_STAGE    ?= 5_place
+CORR_NETLIST := build/pastor_corr/$(SIM_STAGE).v
+TRG_NETLIST  := build/pastor_trg/$(SIM_STAGE).v
+endif
 
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_MODELS  := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
@@ -14,9 +52,6 @@ SIM_SRAM    := $(SIM_OUT)/$(SRAM).v
 # zero-delay clock gate still samples its neighbours' old values.
 IVERILOG    := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 SCAN_TRACE  := python3 scripts/scan_chains.py
-
-CORR_NETLIST := build/pastor_corr/$(SIM_STAGE).v
-TRG_NETLIST  := build/pastor_trg/$(SIM_STAGE).v
 
 # The stitching leaves the synthesis tie buffers on the scan outputs' old
 # nets, which the written netlist names like the ports. drop removes them
@@ -38,8 +73,14 @@ endif
 # ------------------------------------------------------------------------------
 
 sim-netlists:
+ifeq ($(REVISION),eco)
+	@for netlist in $(CORR_NETLIST) $(TRG_NETLIST); do \
+	  test -s $$netlist || { echo "$$netlist is missing or empty"; exit 1; }; \
+	done
+else
 	$(MAKE) --no-print-directory DESIGN=pastor_corr EXPORT_STAGE=$(SIM_STAGE) flat-views
 	$(MAKE) --no-print-directory DESIGN=pastor_trg EXPORT_STAGE=$(SIM_STAGE) flat-views
+endif
 
 # Icarus cannot bind the model's messages to the memory declared below them,
 # so the copy declares it first and is quiet.
