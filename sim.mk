@@ -55,12 +55,17 @@ SCAN_TRACE  := python3 scripts/scan_chains.py
 
 # The stitching leaves the synthesis tie buffers on the scan outputs' old
 # nets, which the written netlist names like the ports. drop removes them
-# from copies, so that the chains themselves can be flushed.
+# from copies, so that the chains themselves can be flushed. The tracer names
+# each copy after the folder of its netlist.
 SCAN_OUT_DRIVERS ?= keep
 
+folder_name = $(notdir $(patsubst %/,%,$(dir $(1))))
+CLEAN_CORR  := $(SIM_OUT)/netlist/$(call folder_name,$(CORR_NETLIST)).v
+CLEAN_TRG   := $(SIM_OUT)/netlist/$(call folder_name,$(TRG_NETLIST)).v
+
 ifeq ($(SCAN_OUT_DRIVERS),drop)
-SCAN_CORR := $(SIM_OUT)/netlist/pastor_corr.v
-SCAN_TRG  := $(SIM_OUT)/netlist/pastor_trg.v
+SCAN_CORR := $(CLEAN_CORR)
+SCAN_TRG  := $(CLEAN_TRG)
 else
 SCAN_CORR := $(CORR_NETLIST)
 SCAN_TRG  := $(TRG_NETLIST)
@@ -90,7 +95,7 @@ $(SIM_SRAM): $(SRAM_MODEL)
 	  -e 's/^\( *reg  csb0_reg;\)/  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];\n\1/' \
 	  -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
-$(SIM_OUT)/netlist/pastor_corr.v $(SIM_OUT)/netlist/pastor_trg.v &: $(CORR_NETLIST) $(TRG_NETLIST) \
+$(CLEAN_CORR) $(CLEAN_TRG) &: $(CORR_NETLIST) $(TRG_NETLIST) \
     scripts/scan_chains.py
 	@mkdir -p $(@D)
 	-$(SCAN_TRACE) --top pastor_trg --partition-chains 6 --lengths /dev/null \
@@ -119,10 +124,10 @@ scan-shift: sim-netlists $(SIM_SRAM) $(if $(filter drop,$(SCAN_OUT_DRIVERS)),$(S
 
 # Chain 2 of the partition skips its middle flip-flop in a copy. The copy is
 # flushed with the lengths of the intact netlist and must fail.
-scan-shift-bad: sim-netlists $(SIM_SRAM) $(SIM_OUT)/netlist/pastor_corr.v
+scan-shift-bad: sim-netlists $(SIM_SRAM) $(CLEAN_CORR)
 	$(SCAN_TRACE) --top pastor_corr --lengths $(SIM_OUT)/bad_chains.txt \
 	  --bypass 2 --bypass-copy $(SIM_OUT)/netlist/pastor_corr_bypass.v \
-	  $(SIM_OUT)/netlist/pastor_corr.v | tail -n 1
+	  $(CLEAN_CORR) | tail -n 1
 	$(IVERILOG) -s scan_shift_tb -o $(SIM_OUT)/bad_scan.vvp scripts/scan_shift_tb.sv \
 	  $(KIT_MODELS) $(SIM_OUT)/netlist/pastor_corr_bypass.v
 	@if vvp -n $(SIM_OUT)/bad_scan.vvp +lengths=$(SIM_OUT)/bad_chains.txt > $(SIM_OUT)/bad_scan.log; then \
