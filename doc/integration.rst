@@ -2,61 +2,312 @@
 Pastor-TRG integration notes
 ==================================
 
-1 Connection
-============
+1 Block
+=======
 
-The trigger is one hard block of the acquisition ASIC, with its sample bus on
-the west edge, its trigger on the east edge and AHB-Lite, the fabric clock and
-the test pins on the south edge. Every output is driven from a register. The
-ports and the register map are given in "Pastor-TRG interface".
+Pastor-TRG is delivered as one hard block, ``pastor_trg``, for the trigger of
+one analog channel. It contains the four correlator partitions
+(``pastor_corr``, instances ``u_corr0`` to ``u_corr3``), the six SRAM macros
+and the top logic. The die is 2,310.58 x 2,407.20 um and each partition
+437.00 x 1,079.84 um. Its function, ports and registers are given in
+"Pastor-TRG waveform template-match trigger" and "Pastor-TRG interface".
 
-.. table:: Signals that the chip must provide
+The block that chip assembly receives is the envelope revision ("Pastor-TRG
+envelope revision"), applied as an ECO on the signed frozen databases. The
+revision adds the ``ENV_ALLOW`` field to THETA and changes no port, pin or
+outline, so everything in these notes holds for both the frozen design and
+the revision unless a figure says otherwise. Figures of the revision are
+given where its runs exist. Elsewhere they are those of the frozen design,
+and each names the run that made it.
 
-   ====================  ==============================================================
+The frozen design is signed off at both levels (corr_signoff_5 and
+trg_signoff_11). Neither level of the revision is signed off yet (section 10).
+
+2 Hand-off
+==========
+
+``make handoff`` gathers the files below into ``build/handoff/`` from the
+revision's databases (``build/pastor_corr_eco`` and ``build/pastor_trg_eco``).
+It builds nothing. It needs both ECO levels, their sign-off runs and the flat
+timing run of the revision (``make flat REVISION=eco``), and it stops with a
+list of what is missing when an input is absent or empty, when the flat
+reports were not made on the revision's sign-off layouts, or when a sign-off
+report was made on another database than the one handed off.
+
+.. table:: Hand-off files
+
+   ========================================  =====================================================
+   File                                      Contents
+   ========================================  =====================================================
+   ``pastor_trg/pastor_trg.gds``             layout of the block with the partitions and SRAMs
+   ``pastor_trg/pastor_trg.v``               netlist of the top, partitions as ``pastor_corr``
+   ``pastor_trg/pastor_trg_max.spef``        top parasitics, max extraction (ss_100C_1v60)
+   ``pastor_trg/pastor_trg_min.spef``        top parasitics, min extraction (ff_n40C_1v95)
+   ``pastor_trg/pastor_trg*.sdc``            level constraints and one file per mode
+   ``pastor_corr/pastor_corr.lef``           partition abstract
+   ``pastor_corr/pastor_corr_*.lib``         partition timing views at ss_100C_1v60,
+                                             tt_025C_1v80 and ff_n40C_1v95
+   ``pastor_corr/pastor_corr.v``             partition netlist
+   ``pastor_corr/pastor_corr_m*.spef``       partition parasitics, max and min extraction
+   ``pastor_corr/pastor_corr*.sdc``          partition constraints, which hold its port budgets
+   ``pastor_corr/pastor_corr_budgets.txt``   both sides of every partition budget in each
+                                             instance, from the flat run
+   ``flat/``                                 flat timing reports of the four sessions and
+                                             their summary
+   ``eco/``                                  run records of both ECO levels, the ECO reports
+                                             of changed cells and both sign-off reports
+   ``doc/``                                  these notes, the timing budgets and the envelope
+                                             revision
+   ``SOURCES``, ``MANIFEST``                 source of each file with the commit, and the
+                                             SHA-256 of every file
+   ========================================  =====================================================
+
+The views of the frozen levels (GDS, LEF and Liberty of both levels, their
+netlists, SPEF and SDC) are written by ``make handoff-frozen`` into
+``build/handoff_frozen/``.
+
+3 Pins
+======
+
+The block has 218 signal pins, all on the die edge, on met3 on the west and
+east edges and on met2 on the south edge. Pins are at least 2 um apart and
+20 um from the corners, and the north edge has none. Every output is driven
+from a register. The pin groups are listed below. The spine runs from
+y = 1,015.09 um to y = 1,316.48 um.
+
+.. table:: Pin groups
+
+   =====================================================  =====  =====  ==============================================
+   Ports                                                  Edge   Layer  Span
+   =====================================================  =====  =====  ==============================================
+   ``clk``, ``rst_n``, ``smp_valid``, ``smp_data[31:0]``  west   met3   height of the spine
+   ``trig_*``                                             east   met3   height of the spine
+   ``hclk``, ``hresetn``, AHB-Lite, scan bits 30 and 31   south  met2   300 um either side of the channel between the
+                                                                        west and middle SRAM columns
+   ``scan_en``, ``test_mode``, scan bits 24 to 29         south  met2   150 um either side of the die centre
+   scan bits 6p to 6p+5                                   south  met2   under partition p
+   =====================================================  =====  =====  ==============================================
+
+Scan bit n stands for ``scan_in[n]`` and ``scan_out[n]``. The sample bus
+enters from the front end on the west and the trigger leaves to the timebase
+on the east, so the block sits between the two.
+
+The partition's 460 signal pins lie on its south edge, facing the spine, on
+met2 and met4. They are joined inside the block and are not reached by chip
+assembly. The partition's abstract, views and budgets are handed off so
+that the two levels of the block can be timed and checked apart.
+
+4 Supplies
+==========
+
+The block has one supply, ``VPWR`` at 1.8 V, with ``VGND``. The partitions'
+met4 straps, the SRAMs' ``vccd1`` and ``vssd1`` and the cell rails are all
+joined to the top's grid inside the block. The top's supply pins are its
+met5 straps, 1.60 um wide at a pitch of 40.8 um for each net, running from
+the west edge to the east edge over the whole die. Met5 is the top layer of
+the kit, so no chip grid can pass over the block. The chip grid must join
+the block at the ends of its met5 straps on the west and east edges, 58 ends
+of each net on each edge, and the static drop below was computed with the
+block fed there alone.
+
+The drop limit of 3% per rail covers both levels, shared as 2% in the top
+and 1% in each partition, since the two drops add at the partition's supply
+pins. The figures are listed below. They rest on the 5 mW that is added to
+each SRAM's typical power, so they are estimates.
+
+.. table:: Static drop, fed at the met5 strap ends
+
+   ========  ==================  =============  ======  ============================================
+   Rail      Top at partition    Partition own  Sum     Run
+             pins %              %              %
+   ========  ==================  =============  ======  ============================================
+   ``VPWR``  0.866               0.020          0.886   ``make measure`` on trg_signoff_10 and
+                                                        corr_signoff_5
+   ``VGND``  0.856               0.014          0.870   as above
+   ========  ==================  =============  ======  ============================================
+
+The block draws 200.60 mW at tt_025C_1v80 in the workload of its sign-off
+(trg_signoff_10), with each partition at the 28.57 mW of its own testbench,
+which is a stress case. The revised partition draws 29.18 mW in its sign-off
+run (corr_feco_8) and its own worst drop is 0.022%.
+
+5 Clocks and resets
+===================
+
+The chip must provide the clocks and resets below. The two clocks are
+asynchronous to each other, and every crossing between them is inside the
+block.
+
+.. table:: Clocks and resets
+
+   ====================  =================================================================
    Signal                Requirement
-   ====================  ==============================================================
-   clk                   75 MHz sample clock, the clock of the front end's sample bus
-   rst_n                 asynchronous, any width, released through the block's own
-                         synchronizer; in test mode held low over at least two
-                         rising edges of clk ("Pastor-TRG interface", section 4.4)
-   smp_valid, smp_data   launched by the front end on clk, arriving by 65% of the period
-   trig_*                captured by the timebase on clk, leaving by 45% of the period
-   hclk                  50 MHz fabric clock, asynchronous to clk
-   hresetn               asserted asynchronously and released on a rising edge of
-                         hclk, as AHB-Lite requires (the block has no synchronizer on it)
-   AHB-Lite              one slave of the fabric's decoder; hready is the multiplexed
-                         ready of the bus, hreadyout this slave's own
-   scan_en, test_mode    low in functional mode; high in scan shift at 25 MHz
-   ====================  ==============================================================
+   ====================  =================================================================
+   ``clk``               75 MHz sample clock (13.333 ns), the clock of the front end's
+                         sample bus and of the timebase; 25 MHz (40 ns) in scan shift
+   ``hclk``              50 MHz fabric clock (20.0 ns), asynchronous to ``clk``; 25 MHz
+                         (40 ns) in scan shift
+   ``rst_n``             asynchronous, any width, released through the block's own
+                         synchronizer; in test mode held low over at least two rising
+                         edges of ``clk`` ("Pastor-TRG interface", section 4.4)
+   ``hresetn``           asserted asynchronously and released on a rising edge of
+                         ``hclk``, as AHB-Lite requires (the block has no synchronizer
+                         on it)
+   ``scan_en``           low in functional mode, high in scan shift
+   ``test_mode``         low in functional mode, high in scan shift
+   ====================  =================================================================
 
-2 Bus use
+Every port budget of the block counts from the mean arrival of its clock at
+the block's own registers (``at_mean_arrival`` in the SDC), not from the
+clock pin, so a chip-level budget must add that arrival to the times at the
+pins. It is listed below for the frozen top on its routed tree
+(trg_signoff_10). The skew of the top's ``clk`` registers is 1.397 ns at
+ss_100C_1v60.
+
+.. table:: Mean clock arrival at the block's registers (ns)
+
+   =====  ============  ============  ============
+   Clock  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+   =====  ============  ============  ============
+   clk    6.030         3.351         2.178
+   hclk   1.553         0.876         0.586
+   =====  ============  ============  ============
+
+6 Port budgets
+==============
+
+The shares of each period that the block leaves outside are listed below.
+They are the constraints of ``pastor_trg.sdc`` and of its mode files. Every
+port has a minimum delay of 0, is driven by ``sky130_fd_sc_hd__buf_2`` and
+drives 10 fF.
+
+.. table:: Budgets of the block's ports
+
+   =====================================  =====  ==========  ============
+   Ports                                  Clock  Share       Outside ns
+   =====================================  =====  ==========  ============
+   ``smp_*``                              clk    65% in      8.667
+   ``trig_*``                             clk    45% out     6.000
+   AHB-Lite inputs and outputs            hclk   40%         8.000
+   ``hresetn``                            hclk   40% in      8.000
+   test pins, scan bits 0 to 29           clk    20% func    2.667
+   scan bits 30 and 31                    hclk   20% func    4.000
+   every port                             both   40% shift   16.000
+   =====================================  =====  ==========  ============
+
+``rst_n`` and every path between ``clk`` and ``hclk`` are bounded by a
+maximum delay of 13.333 ns with no hold check ("Pastor-TRG timing budgets",
+section 6).
+
+The partition budgets are one constraint set for all four instances, held in
+``pastor_corr.sdc``. Their shares and the state of each in flat timing are
+listed below. The figures of each instance are in "Pastor-TRG timing
+budgets", sections 4 and 7, and in ``pastor_corr_budgets.txt``.
+
+.. table:: Partition budgets in func (T = 13.333 ns)
+
+   ==========================  =======  ============================================
+   Ports                       Share    Flat timing (corr_signoff_5, trg_signoff_10)
+   ==========================  =======  ============================================
+   ``win_*``, test pins        50% in   holds, worst margin 2.129 ns
+   ``ld_*``                    70% in   holds, worst margin 1.173 ns
+   ``rst_n``                   50% in   holds, worst margin 0.535 ns
+   ``res_*``                   80% out  broken: top side 11.186 ns against 10.666 ns,
+                                        and 0.522 ns below the -min of 0
+   ``scan_in``, ``scan_out``   60%      holds, worst margin 2.098 ns
+   ==========================  =======  ============================================
+
+In shift every partition port takes 60% of 40 ns.
+
+7 Timing
+========
+
+The block meets setup and hold in both modes at ss_100C_1v60 and
+ff_n40C_1v95 in flat timing across both levels, with the top, all four
+partitions and the parasitics of both levels' sign-off runs. The figures of
+the frozen design are listed below (trg_signoff_10 with corr_signoff_5).
+
+.. table:: Flat timing of the frozen design (ns)
+
+   ======  ============  =========  ========
+   Mode    Corner        Setup WNS  Hold WNS
+   ======  ============  =========  ========
+   func    ss_100C_1v60  +0.103     +0.247
+   func    ff_n40C_1v95  +3.207     +0.019
+   shift   ss_100C_1v60  +8.909     +0.247
+   shift   ff_n40C_1v95  +11.817    +0.019
+   ======  ============  =========  ========
+
+The flat run still fails on the result budget of section 6. The revised
+partition alone has setup +0.611 ns and hold +0.031 ns in its sign-off run
+(corr_feco_8). Flat timing of the revision needs its top and has not been
+run. The reports in ``flat/`` of the hand-off are those of the revision.
+
+The six SRAMs have a typical view only, derated by 10% early and late at
+every corner. Every figure of a path that starts or ends at an SRAM, and
+every figure that includes SRAM power, rests on that view and is an
+estimate.
+
+8 Test
+======
+
+The block has 32 scan chains. Bits 6p to 6p+5 run through the six chains of
+partition p, bits 24 to 29 are the top's chains on ``clk`` and bits 30 and
+31 its chains on ``hclk`` ("Pastor-TRG waveform template-match trigger",
+section 6). The chip's test controller drives ``scan_en`` and
+``test_mode`` and holds both resets inactive during shift, which the shift
+constraints assume.
+
+9 Bus use
 =========
 
 The slave supports byte, halfword and word transfers. Writes of CTRL, THETA
 and HOLDOFF, reads of STATUS and every library access cross into the sample
 domain and hold the bus with wait states for a few cycles of each clock, so
-software that streams a whole template should expect about ten hclk cycles for
-each word. Reads of CTRL, THETA, HOLDOFF and LINK are answered at once. While
-the sample domain is in reset the crossing accesses end with ERROR, and
-software can poll LINK to see when the sample side is running again with the
-register file's configuration. A template must be loaded again after every
-``rst_n``. The library itself survives both resets.
+software that streams a whole template should expect about ten ``hclk``
+cycles for each word. Reads of CTRL, THETA, HOLDOFF and LINK are answered at
+once. While the sample domain is in reset the crossing accesses end with
+ERROR, and software can poll LINK to see when the sample side is running
+again with the register file's configuration. A template must be loaded
+again after every ``rst_n``. The library itself survives both resets.
 
-3 Test
-======
+In the revision, THETA bits 20:16 hold ``ENV_ALLOW``, the number of samples
+that may lie outside the envelope. Its reset value of 0 gives the frozen
+behaviour. The value is sent to the partitions with the next template load
+and takes effect at its swap ("Pastor-TRG envelope revision", section 4).
 
-The 32 scan chains of the top are listed in section 6 of "Pastor-TRG waveform
-template-match trigger". The chip's test controller drives ``scan_en`` and
-``test_mode`` and holds both resets inactive during shift.
+10 Open items
+=============
 
-4 Hand-off views
-================
+The items below are open. None of them changes a pin, the outline or the
+supply connection.
 
-``make handoff`` gathers, for each level, the GDS, the LEF abstract, one
-Liberty view per corner, the final netlist, the SPEF of the max and min
-extractions and the SDC of each mode in ``build/handoff/``, with a manifest of
-checksums. The partition's port budgets are the shares of its SDC
-("Pastor-TRG timing budgets", section 4). The SRAM model has a typical corner
-only, which the SDC derates, so every figure of a path through an SRAM is an
-estimate. The state of each level's sign-off and the flat timing across both
-levels are given in the README and in the run records under ``runs/``.
+.. table:: Open items
+
+   ==============================  ====================================================================
+   Item                            State
+   ==============================  ====================================================================
+   Revised partition sign-off      SIGNOFF OPEN (corr_feco_8): 586 instances changed, 20 slew pins
+                                   over 0.75 ns at ss_100C_1v60 and 6 at tt_025C_1v80, worst
+                                   1.372 ns, on nets routed again near the load bus corner
+   Revised top                     not signed off; its last run (trg_feco_7) failed sign-off on long
+                                   reroutes (setup -3.308 ns at ss_100C_1v60, 153 slew pins),
+                                   on ``hrdata[20:16]``, whose readback cones the patch missed, and on
+                                   a bench that cannot read the revision's case files. It is being run
+                                   again
+   Flat timing of the revision     needs the revised top, not run
+   Hand-off of the revision        not written, since the revised top does not exist
+   Result budget                   broken in every instance (section 6) after three attempts; it would
+                                   close with a spare pipeline cycle in stage n+7
+   Top slew margin                 worst slew of the frozen top 0.749 ns against 0.75 ns
+   Partition power                 signed off at its testbench's 28.57 mW, a stress case, against
+                                   15.18 mW in the workload
+   Cell counts                     above the estimates at both levels
+   Views of the top                the revision's hand-off has no LEF or Liberty of the top itself;
+                                   the frozen views (``make handoff-frozen``) have the same pins and
+                                   outline
+   Typical corner parasitics       the SPEF files are of the max and min extractions only
+   SDC helper                      the SDC sources the sign-off command's ``sdc.tcl`` for
+                                   ``at_mean_arrival``, which a chip flow must supply or replace
+   Release 1.0                     not done
+   ==============================  ====================================================================
