@@ -91,7 +91,9 @@ $(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/6_final.odb $(ECO_TOP_OUT)/klayout.ly
 # ------------------------------------------------------------------------------
 
 # As for the partition: the folder's copy names ECO_TOP_OUT, ECO_TOP_BASE and
-# ECO_CORR_VIEWS, and its design file names the patched sources.
+# ECO_CORR_VIEWS, and its design file names the patched sources. The bench
+# runs from the project's root, so its case run is pointed at the patched
+# case files, which hold the revision's cases too.
 ECO_TOP_CONFIG := signoff/pastor_trg_eco.toml
 
 eco-top-config: $(ECO_TOP_OUT)/pastor_trg_eco.toml $(ECO_TOP_OUT)/pastor_trg_eco.json
@@ -103,6 +105,8 @@ $(ECO_TOP_OUT)/pastor_trg_eco.json: designs/pastor_trg.json $(ECO_SRC)/.patched
 	  design["bench"]["files"] = [root + "/" + name for name in design["bench"]["files"]]; \
 	  design["bench"]["data"] = [root + "/" + name for name in design["bench"]["data"]]; \
 	  design["spec"] = root + "/" + design["spec"]; design["model"] = root + "/" + design["model"]; \
+	  design["bench"]["plusargs"] = [entry + " +cases=" + root + "/tests/cases/" if entry == "+test=cases" else entry \
+	    for entry in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(abspath $(ECO_SRC)) $@
 
 $(ECO_TOP_OUT)/pastor_trg_eco.toml: $(ECO_TOP_CONFIG)

@@ -247,14 +247,15 @@ def redrive(frozen, rewired):
 # Random patterns seldom hit a full address decode. hrdata[20:16] read the
 # new ENV_ALLOW field only when haddr selects its register, so the 4,096
 # patterns gave equal values, the cones stayed frozen and equivalence failed
-# on them (trg_feco_7). A register that the patterns leave unchanged but
+# on them (trg_feco_7). A register pin that the patterns leave unchanged but
 # whose revised cone reads a register or port that its frozen cone does not
-# stops the comparison. Leaves that only the frozen cone reads are allowed,
-# since synthesis drops redundant inputs (u_peak.history_candidate[0]_reg).
-def cone_leaves(netlist, name):
+# is copied exactly (below). Leaves that only the frozen cone reads are
+# allowed, since synthesis drops redundant inputs
+# (u_peak.history_candidate[0]_reg).
+def cone_leaves(netlist, name, pin):
     leaves = set()
     seen = set()
-    pending = [net for pin, net in netlist.input_pins(name).items() if pin not in base.CLOCK_PINS]
+    pending = [netlist.input_pins(name)[pin]]
     while pending:
         net = pending.pop()
         if net in seen:
@@ -275,9 +276,76 @@ def cone_leaves(netlist, name):
 def unseen_changes(frozen, revised, changed):
     found = []
     for name in sorted(set(frozen.registers()) & set(revised.registers()) - set(changed)):
-        if cone_leaves(revised, name) - cone_leaves(frozen, name):
-            found.append(name)
+        for pin, net in sorted(revised.input_pins(name).items()):
+            if pin in base.CLOCK_PINS:
+                continue
+            frozen_net = frozen.input_pins(name).get(pin)
+            if frozen_net is None or cone_leaves(revised, name, pin) - cone_leaves(frozen, name, pin):
+                found.append((name, pin))
     return found
+
+
+# ------------------------------------------------------------------------------
+# Exact cone copies
+# ------------------------------------------------------------------------------
+
+# A pin whose revised cone reads new leaves takes a copy of that cone gate by
+# gate, down to register outputs, macro outputs and ports, with no net matched
+# by value on the way: a decode that the patterns never select would compare
+# equal to the frozen net beside it. Buffers are passed through.
+def exact_cones(frozen, revised, pins, added):
+    added_set = set(added)
+    references = {}
+    gates = []
+
+    def reference(start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in references:
+                stack.pop()
+                continue
+            driver = revised.driver.get(net)
+            if net.startswith("1'b"):
+                references[net] = ["tie", net[-1]]
+            elif driver is None:
+                if net not in revised.inputs:
+                    raise ValueError(f"{net} has no driver in the revised netlist")
+                references[net] = ["port", net]
+            elif driver[0] in added_set:
+                references[net] = ["net", net]
+            else:
+                name, pin = driver
+                cell, connections = revised.instances[name]
+                inputs = revised.input_pins(name)
+                if base.family(cell) == "sky130_fd_sc_hd__conb":
+                    references[net] = ["tie", "1" if pin == "HI" else "0"]
+                elif revised.is_register(name):
+                    if name not in frozen.instances:
+                        raise ValueError(f"{name} drives {net} but is not in the frozen netlist")
+                    references[net] = ["register", name, pin]
+                elif base.BUFFER.match(cell):
+                    if inputs["A"] not in references:
+                        stack.append(inputs["A"])
+                        continue
+                    references[net] = references[inputs["A"]]
+                else:
+                    pending = [other for other in inputs.values() if other not in references]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    copy = {pin: references[other] for pin, other in sorted(inputs.items())}
+                    for output in sorted(revised.outputs[cell]):
+                        if output in connections:
+                            output_net = "eco_x_" + connections[output].lstrip("_")
+                            copy[output] = ["net", output_net]
+                            references[connections[output]] = ["net", output_net]
+                    gates.append(("eco_x_" + name.lstrip("_"), cell, copy))
+            stack.pop()
+        return references[start]
+
+    rewired = [(name, pin, reference(revised.input_pins(name)[pin])) for name, pin in pins]
+    return rewired, gates
 
 
 # ------------------------------------------------------------------------------
@@ -313,9 +381,10 @@ def main():
 
     changed, added, removed, ports = base.compare(frozen, revised)
     unseen = unseen_changes(frozen, revised, changed)
-    if unseen:
-        raise SystemExit(f"cones that read new leaves but compare equal on the patterns: {' '.join(unseen)}")
     registers, rewired, gates, port_rows = base.build_patch(frozen, revised, changed, added, ports, mask)
+    exact_rewired, exact_gates = exact_cones(frozen, revised, unseen, added)
+    rewired += exact_rewired
+    gates += exact_gates
     rewired, redriven = redrive(frozen, rewired)
     base.write_patch(arguments.patch, removed, registers, rewired, gates, port_rows)
     with open(arguments.patch, "a") as file:
@@ -339,6 +408,8 @@ def main():
         ("pins rewired", len(rewired)),
         ("nets driven afresh", len(redriven)),
         ("gates copied", len(gates)),
+        ("pins copied exactly", len(unseen)),
+        ("gates copied exactly", len(exact_gates)),
     ]
     lines = [f"{name:<24}{value:>8}" for name, value in figures] + [""]
     lines += [f"changed   {name}" for name in changed]
@@ -348,6 +419,7 @@ def main():
     lines += [f"port      {name}" for name in ports]
     lines += [f"rewired   {name}/{pin}" for name, pin, _ in rewired]
     lines += [f"redriven  {name}/{pin}" for name, pin, _, _ in redriven]
+    lines += [f"exact     {name}/{pin}" for name, pin in unseen]
     lines += [f"copied    {name} {cell}" for name, cell, _ in gates]
     with open(arguments.report, "w") as file:
         file.write("\n".join(lines) + "\n")

@@ -960,6 +960,45 @@ set changed_cells [changed_cells]
 puts "functional ECO: [dict size $changed_cells] cells new, renamed, resized or moved"
 
 # ------------------------------------------------------------------------------
+# Wires of changed nets
+# ------------------------------------------------------------------------------
+
+# A DRT-1231 stop of an earlier try names nets whose wires go too.
+set clear_file $out_dir/eco_1.clear
+set clear [list]
+if {[file exists $clear_file]} {
+  set clear [split [string trim [exec cat $clear_file]] "\n"]
+}
+
+# Each net that loses its wires is listed with the changed cells on it
+set rerouted 0
+set file [open $out_dir/eco_route_nets.txt w]
+foreach net [touched_nets $changed_cells] {
+  if {[$net getWire] ne "NULL"} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+    puts $file [list [$net getName] [$net getSigType] [llength [$net getITerms]] [lrange $cells 0 3]]
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+close $file
+foreach name $clear {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name of $clear_file is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Diode names
 # ------------------------------------------------------------------------------
 
@@ -968,7 +1007,9 @@ puts "functional ECO: [dict size $changed_cells] cells new, renamed, resized or 
 # removed diodes leave. The diodes above the first gap are renamed until the
 # rounds end, and the new diodes are then named ECO_ANTENNA_n. The names are
 # held from before the first detailed route, since a rename after it misleads
-# the router's own copy of the design (DRT-1231 on every renamed diode).
+# the router's own copy of the design (DRT-1231 on every renamed diode),
+# and after the wires of changed nets go, since the touched nets are found
+# by the names of their pins.
 set first_free 1
 while {[$block findInst ANTENNA_$first_free] ne "NULL"} {
   incr first_free
@@ -981,39 +1022,87 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ------------------------------------------------------------------------------
-# Wires of changed nets
-# ------------------------------------------------------------------------------
-
-# A DRT-1231 stop of an earlier try names nets whose wires go too.
-set clear_file $out_dir/eco_1.clear
-set clear [list]
-if {[file exists $clear_file]} {
-  set clear [split [string trim [exec cat $clear_file]] "\n"]
-}
-
-set rerouted 0
-foreach net [touched_nets $changed_cells] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-foreach name $clear {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "net $name of $clear_file is not in the database"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-
 # Without -allow_congestion the incremental global route also rips up every
 # net through a gcell at capacity, which the top's spine is full of.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/eco_congestion.rpt
+
+# The incremental global route counts every frozen net at its stored guides,
+# finds the spine full and sends the rerouted nets around it, 2.5 times as
+# long as their pins need (trg_feco_7). A net whose guides leave its pin box
+# gets that box on each of its routing layers instead, and the detailed
+# router, which works on the real wires, finds the track or rips up a frozen
+# neighbour. The pin access guides are kept. Clock nets keep the global
+# route's guides, since their layers are held to met3 and above.
+proc bounds {rects} {
+  set x0 [tcl::mathfunc::min {*}[lmap rect $rects {$rect xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap rect $rects {$rect yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap rect $rects {$rect xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap rect $rects {$rect yMax}]]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc direct_guides {report} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set pitch [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+  set die   [$block getDieArea]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] >= [[$tech findLayer $::min_layer] getRoutingLevel]
+        && [$layer getRoutingLevel] <= [[$tech findLayer $::max_layer] getRoutingLevel]} {
+      lappend layers $layer
+    }
+  }
+
+  set output [open $report w]
+  puts $output [format "%-40s %12s %12s" net "pin box um" "guides um"]
+  set replaced 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] ne "NULL"
+        || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {[llength $pins] < 2} {
+      continue
+    }
+    lassign [bounds $pins] x0 y0 x1 y1
+    lassign [bounds [lmap guide [$net getGuides] {$guide getBox}]] g0 h0 g1 h1
+    if {$g0 >= $x0 - 2 * $pitch && $h0 >= $y0 - 2 * $pitch && $g1 <= $x1 + 2 * $pitch && $h1 <= $y1 + 2 * $pitch} {
+      continue
+    }
+    puts $output [format "%-40s %12.1f %12.1f" [$net getName] \
+      [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}] [expr {($g1 - $g0 + $h1 - $h0) / 1000.0}]]
+    foreach guide [$net getGuides] {
+      if {![$guide isConnectedToTerm]} {
+        odb::dbGuide_destroy $guide
+      }
+    }
+    set box [odb::new_Rect [expr {max($x0 - $pitch, [$die xMin])}] [expr {max($y0 - $pitch, [$die yMin])}] \
+      [expr {min($x1 + $pitch, [$die xMax])}] [expr {min($y1 + $pitch, [$die yMax])}]]
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+    incr replaced
+  }
+  close $output
+  puts "functional ECO: guides of $replaced nets replaced by their pin boxes"
+}
+
+direct_guides $out_dir/eco_guides.rpt
+
+# ECO_TOP_STOP=global_route ends the session here, to judge the patch and
+# the guides before a detailed route
+if {[info exists ::env(ECO_TOP_STOP)] && $::env(ECO_TOP_STOP) eq "global_route"} {
+  write_db $out_dir/eco_1_global_route.odb
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/eco_1_global_route.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $out_dir/eco_1_global_route.rpt
+  puts "functional ECO, global route: [eco_figures]"
+  exit 4
+}
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -1080,6 +1169,7 @@ proc route_again {} {
     }
   }
   global_route -end_incremental -allow_congestion
+  direct_guides $::out_dir/eco_guides_again.rpt
   puts "functional ECO: wires of $cleared nets at the route's violations removed"
   route
 }
