@@ -153,6 +153,9 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              FAIL, hrdata[20:16] not equivalent
    corr_feco_8     sign-off      +0.611     0.000      +0.031     0           0          226,840     \-      sizing on routed parasitics, 586
                                                                                                              instances: 20 slew pins left, OPEN
+   eco_checks_1    project       +0.035     0.000      +0.020     \-          \-         \-          \-      mechanism trial, revised partition
+                   checks                                                                                    with frozen top: measure stops on
+                                                                                                             the stand-in top's power
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement
@@ -183,4 +186,7 @@ levels ("Top sign-off runs"). corr_signoff_3 and corr_signoff_4 give
 sign-off's worst slack of the partition ("Partition sign-off"). trg_route_4
 gives the route stage's extracted timing on the views with wires, and
 trg_signoff_2 flat timing with sign-off's parasitics. trg_budget_1 is a probe of the routed top with no database written
-("Top result budget").
+("Top result budget"). eco_checks_1 runs the project's own checks on the
+revised partition with the frozen top standing in for the revised one, as a
+trial of the mechanism only ("Project checks on the envelope revision"). Its
+timing is from flat timing, and its hold figure is at ff_n40C_1v95.
