@@ -715,6 +715,10 @@ foreach row $eco_registers_created {
   [$inst findITerm [lindex $clock 0]] connect $leaf
   [$inst findITerm SCE] connect $enable
 
+  # A scan input on a net that also runs to a partition, an SRAM or a port
+  # hangs a far load on that long net (1.39 ns of slew on the window net
+  # into u_corr1/win_data[81] in trg_feco_8), so such a place is taken only
+  # when no other is near.
   set port [clock_port $leaf]
   set next ""
   foreach candidate [nearest $point $scan_flops "" $port 12] {
@@ -722,7 +726,15 @@ foreach row $eco_registers_created {
     set driver [driver_inst $previous]
     set from [expr {$driver eq "NULL" ? [center $candidate] : [center $driver]}]
     set cost [expr {[distance $from $point] + [distance $point [center $candidate]] - [distance $from [center $candidate]]}]
-    if {$next eq "" || $cost < $next_cost} {
+    set far [llength [$previous getBTerms]]
+    foreach iterm [$previous getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set far 1
+      }
+    }
+    set cost [list [expr {$far > 0}] $cost]
+    if {$next eq "" || [lindex $cost 0] < [lindex $next_cost 0]
+        || ([lindex $cost 0] == [lindex $next_cost 0] && [lindex $cost 1] < [lindex $next_cost 1])} {
       set next $candidate
       set next_cost $cost
     }
@@ -1030,10 +1042,13 @@ global_route -end_incremental -allow_congestion \
 # The incremental global route counts every frozen net at its stored guides,
 # finds the spine full and sends the rerouted nets around it, 2.5 times as
 # long as their pins need (trg_feco_7). A net whose guides leave its pin box
-# gets that box on each of its routing layers instead, and the detailed
-# router, which works on the real wires, finds the track or rips up a frozen
-# neighbour. The pin access guides are kept. Clock nets keep the global
-# route's guides, since their layers are held to met3 and above.
+# gets that box as its guide on met4 and met5 instead, with the gcells
+# around each pin on every routing layer to reach it. The box on every layer
+# routed straight through the spine's lower layers and started the detailed
+# route from 15,294 violations (trg_feco_8, stopped), where the upper layers
+# carry a tenth of the wire. The pin access guides of the global route are
+# kept. Clock nets keep the global route's guides, since their layers are
+# held to met3 and above.
 proc bounds {rects} {
   set x0 [tcl::mathfunc::min {*}[lmap rect $rects {$rect xMin}]]
   set y0 [tcl::mathfunc::min {*}[lmap rect $rects {$rect yMin}]]
@@ -1054,6 +1069,7 @@ proc direct_guides {report} {
       lappend layers $layer
     }
   }
+  set upper_layers [list [$tech findLayer met4] [$tech findLayer met5]]
 
   set output [open $report w]
   puts $output [format "%-40s %12s %12s" net "pin box um" "guides um"]
@@ -1081,8 +1097,17 @@ proc direct_guides {report} {
     }
     set box [odb::new_Rect [expr {max($x0 - $pitch, [$die xMin])}] [expr {max($y0 - $pitch, [$die yMin])}] \
       [expr {min($x1 + $pitch, [$die xMax])}] [expr {min($y1 + $pitch, [$die yMax])}]]
-    foreach layer $layers {
+    foreach layer $upper_layers {
       odb::dbGuide_create $net $layer $layer $box 0
+    }
+    foreach pin $pins {
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set reach [odb::new_Rect [expr {max($x - $pitch, [$die xMin])}] [expr {max($y - $pitch, [$die yMin])}] \
+        [expr {min($x + $pitch, [$die xMax])}] [expr {min($y + $pitch, [$die yMax])}]]
+      foreach layer $layers {
+        odb::dbGuide_create $net $layer $layer $reach 0
+      }
     }
     incr replaced
   }
