@@ -1041,14 +1041,15 @@ global_route -end_incremental -allow_congestion \
 
 # The incremental global route counts every frozen net at its stored guides,
 # finds the spine full and sends the rerouted nets around it, 2.5 times as
-# long as their pins need (trg_feco_7). A net whose guides leave its pin box
-# gets that box as its guide on met4 and met5 instead, with the gcells
-# around each pin on every routing layer to reach it. The box on every layer
-# routed straight through the spine's lower layers and started the detailed
-# route from 15,294 violations (trg_feco_8, stopped), where the upper layers
-# carry a tenth of the wire. The pin access guides of the global route are
-# kept. Clock nets keep the global route's guides, since their layers are
-# held to met3 and above.
+# long as their pin boxes (trg_feco_7). A net whose guides reach more than
+# 400 um beyond its pin box gets that box as its guide on met4 and met5
+# instead, with the gcells around each pin on every routing layer to reach
+# it. Boxes for every net that left its pin box (132 nets) started the
+# detailed route from 13,904 violations and left 4,411 after ten passes
+# (trg_feco_9, stopped), against 3,858 and 496 with the global route's
+# guides. The pin access guides of the global route are kept. Clock nets
+# keep the global route's guides, since their layers are held to met3 and
+# above.
 proc bounds {rects} {
   set x0 [tcl::mathfunc::min {*}[lmap rect $rects {$rect xMin}]]
   set y0 [tcl::mathfunc::min {*}[lmap rect $rects {$rect yMin}]]
@@ -1070,6 +1071,7 @@ proc direct_guides {report} {
     }
   }
   set upper_layers [list [$tech findLayer met4] [$tech findLayer met5]]
+  set detour [expr {400 * [$block getDbUnitsPerMicron]}]
 
   set output [open $report w]
   puts $output [format "%-40s %12s %12s" net "pin box um" "guides um"]
@@ -1085,7 +1087,7 @@ proc direct_guides {report} {
     }
     lassign [bounds $pins] x0 y0 x1 y1
     lassign [bounds [lmap guide [$net getGuides] {$guide getBox}]] g0 h0 g1 h1
-    if {$g0 >= $x0 - 2 * $pitch && $h0 >= $y0 - 2 * $pitch && $g1 <= $x1 + 2 * $pitch && $h1 <= $y1 + 2 * $pitch} {
+    if {($g1 - $g0 + $h1 - $h0) - ($x1 - $x0 + $y1 - $y0) <= $detour} {
       continue
     }
     puts $output [format "%-40s %12.1f %12.1f" [$net getName] \
