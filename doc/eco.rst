@@ -461,6 +461,11 @@ sessions listed below, each reading the database that the one before wrote.
                                     free sites beside the driver hold it and
                                     are otherwise split in two, hold repair,
                                     route of the changed nets and diode rounds
+   eco/functional_eco_sizing.tcl,   nets still over the limits are routed
+   passes 3 and 4                   again on a direct global route, and each
+                                    of their drivers other than a buffer gets
+                                    a buffer beside it in free sites
+                                    (section 9.4)
    eco/functional_eco_finish.tcl    fill, extraction and the report of
                                     changes against the frozen database
    ===============================  ===========================================
@@ -537,7 +542,57 @@ On the second pass of corr_feco_4, the third pass with these rules
 The nets and clock nets that it routed afresh came back about as long as
 before, though, so 29 slew pins and 93 clock pins over 150 ps at tt remain.
 
-9.4 Sign-off
+9.4 Last sizing passes
+----------------------
+
+After the two sizing passes, corr_feco_8 kept 20 slew pins at ss on six
+nets, all routed again by pass 2. The drivers were not the cause. The
+incremental global route of an ECO session counts the wires in place as
+blockages, and in the full rows of the load bus corner it sent those nets
+round the congestion at 3 to 11 times the size of their pin box. A buffer
+beside its driver on a net with 60 um of pin box was routed with 665 um of
+wire. Passes 1 and 2 also set no layer RC, so the buffers that they add are
+sized on pin capacitance alone and were buf_2 every time.
+
+Passes 3 and 4 keep the extraction of the pass before on every net and
+follow the rules below.
+
+.. table:: Rules of sizing passes 3 and 4
+
+   ==========================  ==================================================
+   Rule                        Reason
+   ==========================  ==================================================
+   nets over the slew or       a global route without capacity
+   capacitance limit lose      (``global_route -infinite_cap``) routes only the
+   their wires and are routed  nets without wires and runs them direct, and the
+   on a global route without   detailed router makes the room that the
+   capacity                    incremental route did not find
+   a buffer driver keeps its   in the rows of the corner a buf_8 found a free
+   cell                        place only 29 um to 118 um from the buffers of
+                               pass 2, and on a direct route their buf_2 cells
+                               meet the limit
+   any other driver keeps its  its input nets keep their wires, and the wire
+   cell and gets a buffer      capacitance includes the detour, so the buffer
+   beside it for all of its    is not sized short
+   loads, sized for half of
+   the slew limit on the
+   routed wire capacitance
+   the buffers take free       a shifted neighbour loses the wires of all its
+   sites only, no clock net    nets, and no pass after these repairs them
+   is touched, and hold is
+   repaired only where it
+   fails
+   ==========================  ==================================================
+
+While it makes room for the direct routes, the detailed router moves the
+wires of nets nearby. In the trial of pass 3 this took ``load_beat[1]``,
+whose register drives an inv_8 that pass 2 had upsized, from 0.706 ns to
+0.758 ns, so pass 4 applies the same rules to what pass 3 leaves. A pass
+that finds nothing over the limits skips the detailed route.
+Passes 1 and 2 are left as they were, so that the stage rebuilds the
+database of corr_feco_8 before pass 3.
+
+9.5 Sign-off
 ------------
 
 The ECO has its own configuration, signoff/pastor_corr_eco.toml, with the

@@ -206,10 +206,10 @@ $(ECO_PART_OUT)/eco_patch.tcl: eco/functional_eco.py $(ECO_BASE)/1_synth.v $(ECO
 	  --revised $(ECO_PART_OUT)/eco_1_synth.v --patch $@ --report $(ECO_PART_OUT)/eco_cones.rpt
 
 # The patch and its route run in one session, each of the three repair
-# passes with its route in another (antenna rounds in the last), the sizing
-# of drivers on the routed nets in another, and the fill and views in a
-# last one. The sessions' output goes to their logs,
-# since a Tcl error is printed there and not to the -log file.
+# passes with its route in another (antenna rounds in the last), each of the
+# three sizing passes on the routed nets in another, and the fill and views
+# in a last one. The sessions' output goes to their logs, since a Tcl error
+# is printed there and not to the -log file.
 ECO_OPENROAD = ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PART_OUT)/eco_patch.tcl OUT_DIR=$(ECO_PART_OUT) \
   THREADS=$(ECO_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
 
@@ -228,8 +228,19 @@ $(ECO_PART_OUT)/eco_5_sizing.odb: eco/functional_eco_sizing.tcl eco/eco_place.tc
 	ECO_PASS=1 $(ECO_OPENROAD) eco/functional_eco_sizing.tcl > $(ECO_PART_OUT)/eco_5_sizing_1.log 2>&1
 	ECO_PASS=2 $(ECO_OPENROAD) eco/functional_eco_sizing.tcl > $(ECO_PART_OUT)/eco_5_sizing.log 2>&1
 
+# Passes 3 and 4 route the nets still over the limits on a direct global
+# route and buffer the weak drivers among them, each pass a target of its
+# own, since each takes about 40 minutes.
+$(ECO_PART_OUT)/eco_6_sizing_1.odb: eco/functional_eco_sizing.tcl eco/eco_place.tcl flow/common.tcl \
+    flow/report.tcl $(ECO_PART_OUT)/eco_5_sizing.odb $(SDC_FILE)
+	ECO_PASS=3 $(ECO_OPENROAD) eco/functional_eco_sizing.tcl > $(ECO_PART_OUT)/eco_6_sizing_1.log 2>&1
+
+$(ECO_PART_OUT)/eco_6_sizing.odb: eco/functional_eco_sizing.tcl eco/eco_place.tcl flow/common.tcl \
+    flow/report.tcl $(ECO_PART_OUT)/eco_6_sizing_1.odb $(SDC_FILE)
+	ECO_PASS=4 $(ECO_OPENROAD) eco/functional_eco_sizing.tcl > $(ECO_PART_OUT)/eco_6_sizing.log 2>&1
+
 $(ECO_PART_OUT)/6_final.odb: eco/functional_eco_finish.tcl flow/common.tcl flow/report.tcl \
-    $(ECO_PART_OUT)/eco_5_sizing.odb $(SDC_FILE)
+    $(ECO_PART_OUT)/eco_6_sizing.odb $(SDC_FILE)
 	$(ECO_OPENROAD) eco/functional_eco_finish.tcl > $(ECO_PART_OUT)/eco.log 2>&1
 	cat $(ECO_PART_OUT)/eco.rpt
 

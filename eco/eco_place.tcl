@@ -15,6 +15,7 @@ set eco_rows_around   4
 set eco_window_um     40.0
 set eco_shift_net_um  200.0
 set eco_keep_clocked  0
+set eco_shift_cells   1
 
 proc eco_padding {inst} {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
@@ -28,9 +29,11 @@ proc eco_padding {inst} {
 # (a port net from 100 um to 885 um). Cells on a port net, which repair
 # cannot buffer, or on a net longer than eco_shift_net_um stay where they
 # are. With eco_keep_clocked set, so do registers, clock gates and clock
-# buffers, whose clock nets no later pass would repair.
+# buffers, whose clock nets no later pass would repair. With eco_shift_cells
+# cleared, no cell moves and the movers take free sites only.
 proc eco_pushable {inst} {
-  if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+  if {!$::eco_shift_cells || [$inst getPlacementStatus] ni {PLACED LOCKED}
+      || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
     return 0
   }
   foreach iterm [$inst getITerms] {

@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/report.tcl
 
-read_db $out_dir/eco_5_sizing.odb
+read_db $out_dir/eco_6_sizing.odb
 read_timing
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set ::clock_tree_built 1
@@ -37,10 +37,10 @@ proc cell_state {inst} {
 # Route of the sizing pass
 # ------------------------------------------------------------------------------
 
-if {![file exists $out_dir/eco_5_sizing.drc.rpt]} {
-  error "the sizing pass wrote no $out_dir/eco_5_sizing.drc.rpt"
+if {![file exists $out_dir/eco_6_sizing.drc.rpt]} {
+  error "the last sizing pass wrote no $out_dir/eco_6_sizing.drc.rpt"
 }
-set violations [llength [regexp -all -inline {violation type} [exec cat $out_dir/eco_5_sizing.drc.rpt]]]
+set violations [llength [regexp -all -inline {violation type} [exec cat $out_dir/eco_6_sizing.drc.rpt]]]
 puts "functional ECO: $violations route violations"
 
 # ------------------------------------------------------------------------------
@@ -128,7 +128,7 @@ dict set figures cap_violations   [sta::max_capacitance_violation_count]
 
 set report [open $out_dir/eco.rpt w]
 puts $report [exec cat $out_dir/eco_1.rpt]
-foreach pass {eco_2_repair eco_3_repair eco_4_repair eco_5_sizing_1 eco_5_sizing} {
+foreach pass {eco_2_repair eco_3_repair eco_4_repair eco_5_sizing_1 eco_5_sizing eco_6_sizing_1 eco_6_sizing} {
   puts $report "\n$pass"
   puts $report [exec cat $out_dir/$pass.rpt]
 }

@@ -13,10 +13,11 @@ source eco/eco_place.tcl
 # of slew at ss (corr_feco_7). This pass sizes the drivers of those nets on
 # the routed parasitics, so that a route that comes back as long still
 # meets the limits.
-# Two passes, the second on the extraction of the first's new routes.
+# Two passes, the second on the extraction of the first's new routes, and
+# two last passes (3 and 4) that route what is left direct.
 set pass   $::env(ECO_PASS)
-set source [dict get {1 eco_4_repair 2 eco_5_sizing_1} $pass]
-set target [dict get {1 eco_5_sizing_1 2 eco_5_sizing} $pass]
+set source [dict get {1 eco_4_repair 2 eco_5_sizing_1 3 eco_5_sizing 4 eco_6_sizing_1} $pass]
+set target [dict get {1 eco_5_sizing_1 2 eco_5_sizing 3 eco_6_sizing_1 4 eco_6_sizing} $pass]
 
 read_db $out_dir/$source.odb
 read_timing
@@ -57,10 +58,19 @@ proc clock_slew {} {
   return $worst
 }
 
+# Passes 1 and 2 set no layer RC, so the nets that they create are judged
+# without wire. They are kept as they are, so that the stage rebuilds the
+# database of corr_feco_8. The last passes keep the extraction on every net
+# and estimate only the short net between a driver and its new buffer.
+if {$pass >= 3} {
+  set_parasitic_estimates
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/${source}_$corner.spef
 }
-est::set_parasitics_src placement
+if {$pass < 3} {
+  est::set_parasitics_src placement
+}
 set before [eco_figures]
 puts "functional ECO sizing $pass, before: $before"
 
@@ -91,7 +101,9 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
+if {$pass < 3} {
+  global_route -start_incremental
+}
 
 # ------------------------------------------------------------------------------
 # Signal nets over the slew or capacitance limit
@@ -144,68 +156,148 @@ proc violator_nets {file} {
 
 # The first pass's legalization moved an upsized patch gate 52 um, and its
 # input net came back at 1.28 ns, so the second pass leaves 40% of the
-# limit for its own routes.
-set slew_target [expr {0.75 * ($pass == 1 ? 0.8 : 0.6)}]
+# limit for its own routes. The last passes leave half for the new buffers.
+set slew_target [expr {0.75 * [dict get {1 0.8 2 0.6 3 0.5 4 0.5} $pass]}]
 set buffer_cells {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
 set resized {}
 set buffers {}
-foreach name [violator_nets $out_dir/${target}_violators.rpt] {
-  set net [get_nets $name]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    error "net $name has no single driver"
-  }
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  set register [expr {[get_pins -quiet [get_full_name $cell]/CLK] ne ""}]
-
-  if {!$register} {
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
-      error "driver [get_full_name $cell] of $name is $master"
+set violators [violator_nets $out_dir/${target}_violators.rpt]
+if {$pass < 3} {
+  foreach name $violators {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "net $name has no single driver"
     }
-    set sizes {}
-    foreach candidate [get_lib_cells */${family}_*] {
-      set candidate_name [get_property $candidate name]
-      if {[regexp {_([0-9]+)$} $candidate_name -> candidate_size] && $candidate_size > $size} {
-        lappend sizes [list $candidate_size $candidate_name]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set register [expr {[get_pins -quiet [get_full_name $cell]/CLK] ne ""}]
+
+    if {!$register} {
+      if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+        error "driver [get_full_name $cell] of $name is $master"
+      }
+      set sizes {}
+      foreach candidate [get_lib_cells */${family}_*] {
+        set candidate_name [get_property $candidate name]
+        if {[regexp {_([0-9]+)$} $candidate_name -> candidate_size] && $candidate_size > $size} {
+          lappend sizes [list $candidate_size $candidate_name]
+        }
+      }
+      foreach entry [lsort -integer -index 0 -unique $sizes] {
+        replace_cell [get_full_name $cell] [lindex $entry 1]
+        if {[net_fits $net $driver]} {
+          break
+        }
+      }
+      if {[get_property $cell ref_name] ne $master} {
+        lappend resized [get_full_name $cell]
+      }
+      puts [format "sizing net %s: driver %s %s to %s, worst slew %.3f ns" \
+        $name [get_full_name $cell] $master [get_property $cell ref_name] [net_worst_slew $net]]
+      if {[net_fits $net $driver]} {
+        continue
       }
     }
-    foreach entry [lsort -integer -index 0 -unique $sizes] {
-      replace_cell [get_full_name $cell] [lindex $entry 1]
-      if {[net_fits $net $driver]} {
+
+    # A buffer beside the driver, for all of its loads. With a single load,
+    # insert_buffer keeps neither the given net name nor the buffer name, so
+    # the buffer is found as the new driver of that load.
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell [lindex $buffer_cells 0] -net $name -load_pins $loads \
+      -buffer_name eco_sizing_buffer[llength $buffers] -net_name eco_sizing_net[llength $buffers] \
+      -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+    set buffer_net [get_nets -of_objects [lindex $loads 0]]
+    set buffer_pin [get_pins -of_objects $buffer_net -filter "direction == output"]
+    set buffer [get_full_name [get_cells -of_objects $buffer_pin]]
+    foreach buffer_cell $buffer_cells {
+      replace_cell $buffer $buffer_cell
+      if {[net_fits $buffer_net $buffer_pin] && [net_fits $net $driver]} {
         break
       }
     }
-    if {[get_property $cell ref_name] ne $master} {
-      lappend resized [get_full_name $cell]
+    lappend buffers $buffer
+    puts [format "sizing net %s: %s %s added, worst slew %.3f ns" \
+      $name $buffer [get_property [get_cells $buffer] ref_name] [net_worst_slew $buffer_net]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Last passes on the routed nets
+# ------------------------------------------------------------------------------
+
+# The incremental global route counts the wires in place as blockages, and
+# near the load bus corner it took the nets that passes 1 and 2 changed to 3
+# to 11 times their pin box (eco_sizing_net45905, 60 um of pins, 665 um of
+# wire). Every net over the limit is therefore routed afresh on a global
+# route without capacity, which runs direct, and the detailed router makes
+# the room. A buffer driver keeps its cell, because the rows of that corner
+# had no free place for a buf_8 within 29 um of it. Any other driver keeps
+# its cell too, so that its input nets keep their wires, and gets a buffer
+# beside it for all of its loads. The buffer is sized on the routed wire
+# capacitance of the net that it takes over, the detour included. While it
+# makes room, the detailed router moves the wires of nets nearby, and in a
+# trial it took load_beat[1] from 0.706 ns to 0.758 ns, so pass 4 repeats the
+# rules on the extraction of pass 3.
+proc wire_capacitance {net} {
+  sta::redirect_string_begin
+  report_net -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: (?:[0-9.]+-)?([0-9.]+)} $text -> capacitance]} {
+    error "no wire capacitance for [get_full_name $net]"
+  }
+  return $capacitance
+}
+
+set direct_nets [dict create]
+if {$pass >= 3} {
+  set last_buffers {sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__buf_8}
+  foreach name $violators {
+    dict set direct_nets $name 1
+    set net [get_nets [string map {[ \\[ ] \\]} $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "net $name has no single driver"
     }
-    puts [format "sizing net %s: driver %s %s to %s, worst slew %.3f ns" \
-      $name [get_full_name $cell] $master [get_property $cell ref_name] [net_worst_slew $net]]
-    if {[net_fits $net $driver]} {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set before_slew [net_worst_slew $net]
+    if {[regexp {^sky130_fd_sc_hd__buf_[0-9]+$} $master]} {
+      puts [format "last sizing net %s: buffer %s %s kept, worst slew %.3f ns on the detour" \
+        $name [get_full_name $cell] $master $before_slew]
       continue
     }
-  }
 
-  # A buffer beside the driver, for all of its loads. With a single load,
-  # insert_buffer keeps neither the given net name nor the buffer name, so
-  # the buffer is found as the new driver of that load.
-  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  insert_buffer -buffer_cell [lindex $buffer_cells 0] -net $name -load_pins $loads \
-    -buffer_name eco_sizing_buffer[llength $buffers] -net_name eco_sizing_net[llength $buffers] \
-    -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
-  set buffer_net [get_nets -of_objects [lindex $loads 0]]
-  set buffer_pin [get_pins -of_objects $buffer_net -filter "direction == output"]
-  set buffer [get_full_name [get_cells -of_objects $buffer_pin]]
-  foreach buffer_cell $buffer_cells {
-    replace_cell $buffer $buffer_cell
-    if {[net_fits $buffer_net $buffer_pin] && [net_fits $net $driver]} {
-      break
+    set capacitance [wire_capacitance $net]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell [lindex $last_buffers 0] -net $name -load_pins $loads \
+      -buffer_name eco_last_buffer[llength $buffers] -net_name eco_last_net[llength $buffers] \
+      -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+    set buffer_net [get_nets -of_objects [lindex $loads 0]]
+    set buffer_pin [get_pins -of_objects $buffer_net -filter "direction == output"]
+    set buffer [get_full_name [get_cells -of_objects $buffer_pin]]
+    dict set direct_nets [get_full_name $buffer_net] 1
+
+    # The driver's net keeps the extraction of the whole route until it is
+    # estimated again, and the buffer's new net has none.
+    est::estimate_parasitic_net $net
+    set_load $capacitance $buffer_net
+    sta::delays_invalid
+    foreach buffer_cell $last_buffers {
+      replace_cell $buffer $buffer_cell
+      if {[net_fits $buffer_net $buffer_pin]} {
+        break
+      }
     }
+    lappend buffers $buffer
+    puts [format "last sizing net %s: driver %s %s kept, %s %s added for %.4f pF of wire,\
+      worst slew %.3f to %.3f ns" $name [get_full_name $cell] $master $buffer \
+      [get_property [get_cells $buffer] ref_name] $capacitance $before_slew [net_worst_slew $buffer_net]]
+    set_load 0 $buffer_net
   }
-  lappend buffers $buffer
-  puts [format "sizing net %s: %s %s added, worst slew %.3f ns" \
-    $name $buffer [get_property [get_cells $buffer] ref_name] [net_worst_slew $buffer_net]]
 }
 
 # ------------------------------------------------------------------------------
@@ -294,72 +386,77 @@ proc split_leaf {net inst} {
 set clock_resized {}
 set clock_split {}
 set clock_left {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  set plain [string map {\\ {}} [$net getName]]
-  set sta_net [get_nets [string map {[ \\[ ] \\]} $plain]]
-  set pins {}
-  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
-      lappend pins $pin
+if {$pass < 3} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
     }
-  }
-  if {$pins eq ""} {
-    continue
-  }
-  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-  if {$worst <= $clock_slew_ns} {
-    continue
-  }
-  set inst [[$net getFirstOutput] getInst]
-  set master [[$inst getMaster] getName]
-  if {$master eq $clock_cell} {
-    lappend clock_left [$net getName]
-    continue
-  }
-  set extra [expr {[[[ord::get_db] findMaster $clock_cell] getWidth] - [[$inst getMaster] getWidth]}]
-  lassign [free_beside $inst] left_gap right_gap
-  lassign [$inst getLocation] x y
-  if {$right_gap >= $extra} {
-    set new_x $x
-  } elseif {$left_gap >= $extra} {
-    set new_x [expr {$x - $extra}]
-  } elseif {$left_gap + $right_gap >= $extra} {
-    set new_x [expr {$x - int(ceil(double($extra - $right_gap) / $site_width)) * $site_width}]
-  } else {
-    split_leaf $net $inst
+    set plain [string map {\\ {}} [$net getName]]
+    set sta_net [get_nets [string map {[ \\[ ] \\]} $plain]]
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend pins $pin
+      }
+    }
+    if {$pins eq ""} {
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$worst <= $clock_slew_ns} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $clock_cell} {
+      lappend clock_left [$net getName]
+      continue
+    }
+    set extra [expr {[[[ord::get_db] findMaster $clock_cell] getWidth] - [[$inst getMaster] getWidth]}]
+    lassign [free_beside $inst] left_gap right_gap
+    lassign [$inst getLocation] x y
+    if {$right_gap >= $extra} {
+      set new_x $x
+    } elseif {$left_gap >= $extra} {
+      set new_x [expr {$x - $extra}]
+    } elseif {$left_gap + $right_gap >= $extra} {
+      set new_x [expr {$x - int(ceil(double($extra - $right_gap) / $site_width)) * $site_width}]
+    } else {
+      split_leaf $net $inst
+      set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      lappend clock_split [$inst getName]
+      puts [format "clock leaf %s: no room beside %s, split in two, register pin slew %.3f to %.3f ns" \
+        [$net getName] [$inst getName] $worst $after]
+      continue
+    }
+    replace_cell [$inst getName] $clock_cell
+    $inst setLocation $new_x $y
+    set box [$inst getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
     set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-    lappend clock_split [$inst getName]
-    puts [format "clock leaf %s: no room beside %s, split in two, register pin slew %.3f to %.3f ns" \
-      [$net getName] [$inst getName] $worst $after]
-    continue
+    lappend clock_resized [$inst getName]
+    puts [format "clock leaf %s: %s %s to %s in place, register pin slew %.3f to %.3f ns" \
+      [$net getName] [$inst getName] $master $clock_cell $worst $after]
   }
-  replace_cell [$inst getName] $clock_cell
-  $inst setLocation $new_x $y
-  set box [$inst getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-  set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-  lappend clock_resized [$inst getName]
-  puts [format "clock leaf %s: %s %s to %s in place, register pin slew %.3f to %.3f ns" \
-    [$net getName] [$inst getName] $master $clock_cell $worst $after]
 }
 
 puts "functional ECO sizing $pass: [llength $resized] drivers resized, [llength $buffers] buffers added,\
   [llength $clock_resized] clock leaves resized, [llength $clock_split] split, [llength $clock_left] left, slew violations now [sta::max_slew_violation_count],\
   capacitance violations [sta::max_capacitance_violation_count]"
 
-# Faster clock leaves move their registers' clock earlier.
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+# Faster clock leaves move their registers' clock earlier. The last passes
+# touch no clock and repair only what misses.
+repair_timing -hold -hold_margin [expr {$pass < 3 ? 0.05 : 0.0}] -skip_buffer_removal -verbose
 
 # ------------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ------------------------------------------------------------------------------
 
 # Registers, clock gates and clock buffers are not shifted to make room,
-# because no pass after this one would repair their clock nets.
+# because no pass after this one would repair their clock nets. The last
+# passes shift no cell at all and put their cells into free sites.
 set eco_keep_clocked 1
+set eco_shift_cells [expr {$pass < 3}]
 set targets {}
 set frozen [dict create]
 foreach inst [$block getInsts] {
@@ -410,7 +507,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]}]
+  set touched [expr {![dict exists $net_state $name] || [dict get $net_state $name] ne [net_pins $net]
+    || [dict exists $direct_nets [string map {\\ {}} $name]]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
@@ -425,8 +523,12 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out_dir/$target.congestion.rpt
+if {$pass < 3} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out_dir/$target.congestion.rpt
+} else {
+  global_route -allow_congestion -infinite_cap
+}
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -462,7 +564,11 @@ foreach inst [$block getInsts] {
 
 file delete -force $out_dir/$target.drc.rpt
 set route_args [list -output_drc $out_dir/$target.drc.rpt -verbose 1]
-detailed_route {*}$route_args
+if {$rerouted + $unrouted > 0} {
+  detailed_route {*}$route_args
+} else {
+  close [open $out_dir/$target.drc.rpt w]
+}
 
 set max_rounds 3
 set rounds 0
