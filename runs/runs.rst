@@ -153,6 +153,9 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              FAIL, hrdata[20:16] not equivalent
    corr_feco_8     sign-off      +0.611     0.000      +0.031     0           0          226,840     \-      sizing on routed parasitics, 586
                                                                                                              instances: 20 slew pins left, OPEN
+   corr_feco_9     sign-off      +0.611     0.000      +0.032     0           0          226,876     \-      direct global route for the detoured
+                                                                                                             nets, 589 instances: 0 slew pins,
+                                                                                                             SIGNOFF PASS
    eco_checks_1    project       +0.035     0.000      +0.020     \-          \-         \-          \-      mechanism trial, revised partition
                    checks                                                                                    with frozen top: measure stops on
                                                                                                              the stand-in top's power

@@ -11,19 +11,19 @@ pastor_corr,setup_slack_ns,0.505683
 pastor_corr,synth_cells,26900
 pastor_corr,timed_endpoints,10590
 pastor_corr,wire_length_um,977833
-pastor_corr_eco,cell_area_um2,226840
+pastor_corr_eco,cell_area_um2,226876
 pastor_corr_eco,core_area_um2,457301
 pastor_corr_eco,die_area_um2,471890
 pastor_corr_eco,excepted_endpoints,0
 pastor_corr_eco,exceptions,5
-pastor_corr_eco,hold_slack_ns,0.030688
-pastor_corr_eco,instances_changed,586
+pastor_corr_eco,hold_slack_ns,0.03177
+pastor_corr_eco,instances_changed,589
 pastor_corr_eco,period_ns,13.333
-pastor_corr_eco,power_mw,29.1845
-pastor_corr_eco,setup_slack_ns,0.610542
+pastor_corr_eco,power_mw,29.1693
+pastor_corr_eco,setup_slack_ns,0.610541
 pastor_corr_eco,synth_cells,27160
 pastor_corr_eco,timed_endpoints,10716
-pastor_corr_eco,wire_length_um,1.01381e+06
+pastor_corr_eco,wire_length_um,1.01171e+06
 pastor_trg,bench_latency_cycles,13
 pastor_trg,bench_scores_per_cycle,4
 pastor_trg,cell_area_um2,404890
