@@ -672,10 +672,13 @@ registers, one removed and seven renamed (run record "Top envelope ECO").
 Random patterns seldom reach a full address decode. The revised cones of
 ``hrdata[20:16]`` read the new ENV_ALLOW field only when ``haddr`` selects
 its register, so they compared equal, were left frozen and failed
-equivalence in trg_feco_7. A register that the patterns leave unchanged but
-whose revised cone reads a register or port that its frozen cone does not
-therefore stops the comparison with its name. Leaves that only the frozen
-cone reads are allowed, since synthesis drops redundant inputs.
+equivalence in trg_feco_7. A register pin that the patterns leave unchanged
+but whose revised cone reads a register or port that its frozen cone does
+not is therefore copied exactly: gate by gate down to register outputs,
+macro outputs and ports, with buffers passed through and no net matched by
+value. The five pins of ``hrdata[20:16]`` take 58 gates this way, and their
+frozen cones are swept. Leaves that only the frozen cone reads are allowed,
+since synthesis drops redundant inputs.
 
 10.3 Layout
 -----------
@@ -727,8 +730,27 @@ The incremental global route takes the usage of the frozen nets from their
 stored guides, sees the spine as full, and with ``-allow_congestion`` routes
 the touched nets around it. In trg_feco_7 they came back 2.5 times as long
 as their pin boxes, some over ten times, which broke setup (-3.293 ns at
-ss_100C_1v60) and left 153 slew pins, so the route is clean but the timing
-of the ECO top is open (run record "Top envelope ECO", section 3.5). A detailed route that stops on a pin without an access point
+ss_100C_1v60) and left 153 slew pins. A net whose guides now reach more
+than 400 um beyond its pin box is given the box as its guide on met4 and
+met5, with the gcells around each pin on every routing layer, and the
+detailed router, which sees the real wires, takes the direct path. The
+upper layers carry a tenth of the top's wire. Boxes on every layer, or for
+every net that left its box by any amount, sent the nets through the
+spine's lower layers and started the detailed route from 15,294 and 13,904
+violations (trg_feco_8, trg_feco_9). Clock nets keep the global route's
+guides. ``ECO_TOP_GLOBAL=direct`` instead routes the unwired nets with a
+plain global route at infinite capacity, as the partition's last sizing
+passes do.
+
+The diodes that the sweep removes leave gaps in the ``ANTENNA_n`` names,
+and the diodes above the first gap are held under other names until the
+diode rounds end. The names are held only after the wires of the touched
+nets are removed, since the touched nets are found by the names of their
+pins. A new register's scan input avoids a net that also runs to a
+partition, an SRAM or a port where a nearer place exists, since the scan
+load would hang at the far end of that long net.
+
+A detailed route that stops on a pin without an access point
 (DRT-1231) ends the session with code 3 after listing the pin's net, and
 the target runs the session again with that net's wires removed too.
 
@@ -744,6 +766,7 @@ with the signed top database and keeps ports, pins, pin order and outline,
 and ``instances_changed`` must stay below 1,000.
 
 The top's bench runs from the project's root and reads its case files from
-``tests/cases`` there, where the cases that the revision adds do not exist,
-so test=cases fails in bench, coverage, mutants and gatesim of this
-configuration until the bench can find them.
+``tests/cases`` there, where the cases that the revision adds do not exist.
+The revised bench takes the folder from ``+cases``, and the ECO's design
+file adds it to the ``+test=cases`` run with the patched case folder. The
+bench alone on the revised sources passed all 16 items with it.

@@ -67,8 +67,14 @@ foreach net [$block getNets] {
   }
 }
 
+# ECO_TOP_GLOBAL=direct routes the unwired nets with a plain global route
+# at infinite capacity in place of the incremental one and its box guides
+set direct_global [expr {[info exists ::env(ECO_TOP_GLOBAL)] && $::env(ECO_TOP_GLOBAL) eq "direct"}]
+
 remove_fillers
-global_route -start_incremental
+if {!$direct_global} {
+  global_route -start_incremental
+}
 
 # ------------------------------------------------------------------------------
 # Patch references
@@ -1036,8 +1042,12 @@ foreach inst [$block getInsts] {
 
 # Without -allow_congestion the incremental global route also rips up every
 # net through a gcell at capacity, which the top's spine is full of.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out_dir/eco_congestion.rpt
+if {$direct_global} {
+  global_route -allow_congestion -infinite_cap -congestion_report_file $out_dir/eco_congestion.rpt
+} else {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out_dir/eco_congestion.rpt
+}
 
 # The incremental global route counts every frozen net at its stored guides,
 # finds the spine full and sends the rerouted nets around it, 2.5 times as
@@ -1117,7 +1127,9 @@ proc direct_guides {report} {
   puts "functional ECO: guides of $replaced nets replaced by their pin boxes"
 }
 
-direct_guides $out_dir/eco_guides.rpt
+if {!$direct_global} {
+  direct_guides $out_dir/eco_guides.rpt
+}
 
 # ECO_TOP_STOP=global_route ends the session here, to judge the patch and
 # the guides before a detailed route
