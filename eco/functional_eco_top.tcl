@@ -68,8 +68,13 @@ foreach net [$block getNets] {
 }
 
 # ECO_TOP_GLOBAL=direct routes the unwired nets with a plain global route
-# at infinite capacity in place of the incremental one and its box guides
-set direct_global [expr {[info exists ::env(ECO_TOP_GLOBAL)] && $::env(ECO_TOP_GLOBAL) eq "direct"}]
+# at infinite capacity in place of the incremental one and its box guides,
+# and ECO_TOP_GLOBAL=guides keeps the incremental route's own guides
+set global_mode [expr {[info exists ::env(ECO_TOP_GLOBAL)] ? $::env(ECO_TOP_GLOBAL) : "boxes"}]
+if {$global_mode ni {boxes direct guides}} {
+  error "ECO_TOP_GLOBAL must be boxes, direct or guides, not $global_mode"
+}
+set direct_global [expr {$global_mode eq "direct"}]
 
 remove_fillers
 if {!$direct_global} {
@@ -1127,7 +1132,7 @@ proc direct_guides {report} {
   puts "functional ECO: guides of $replaced nets replaced by their pin boxes"
 }
 
-if {!$direct_global} {
+if {$global_mode eq "boxes"} {
   direct_guides $out_dir/eco_guides.rpt
 }
 
@@ -1208,7 +1213,9 @@ proc route_again {} {
     }
   }
   global_route -end_incremental -allow_congestion
-  direct_guides $::out_dir/eco_guides_again.rpt
+  if {$::global_mode eq "boxes"} {
+    direct_guides $::out_dir/eco_guides_again.rpt
+  }
   puts "functional ECO: wires of $cleared nets at the route's violations removed"
   route
 }
