@@ -386,6 +386,7 @@ HANDOFF_FILES = \
     flat/$(session)/$(report):$(HANDOFF_FLAT)/$(session)/$(report))) \
   eco/corr_feco.rst:runs/corr_feco.rst \
   eco/trg_feco.rst:runs/trg_feco.rst \
+  eco/eco_record.rst:runs/eco_record.rst \
   eco/pastor_corr_eco.rpt:$(ECO_PART_OUT)/eco.rpt \
   eco/pastor_trg_eco.rpt:$(ECO_TOP_OUT)/eco.rpt \
   eco/pastor_corr_eco_signoff.json:$(ECO_CORR_SIGNOFF)/report.json \

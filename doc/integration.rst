@@ -21,7 +21,8 @@ given where its runs exist. Elsewhere they are those of the frozen design,
 and each names the run that made it.
 
 The frozen design is signed off at both levels (corr_signoff_5 and
-trg_signoff_11). Neither level of the revision is signed off yet (section 10).
+trg_signoff_11). Of the revision, the partition is signed off (corr_feco_9)
+and the top is not (section 10).
 
 2 Hand-off
 ==========
@@ -128,8 +129,9 @@ each SRAM's typical power, so they are estimates.
 
 The block draws 200.60 mW at tt_025C_1v80 in the workload of its sign-off
 (trg_signoff_10), with each partition at the 28.57 mW of its own testbench,
-which is a stress case. The revised partition draws 29.18 mW in its sign-off
-run (corr_feco_8) and its own worst drop is 0.022%.
+which is a stress case. The revised partition draws 29.17 mW in its sign-off
+run (corr_feco_9) and its own worst drop is 0.021%. The revised top draws
+203.20 mW in its sign-off run (trg_feco_12), which is not signed off.
 
 5 Clocks and resets
 ===================
@@ -239,8 +241,8 @@ the frozen design are listed below (trg_signoff_10 with corr_signoff_5).
    ======  ============  =========  ========
 
 The flat run still fails on the result budget of section 6. The revised
-partition alone has setup +0.611 ns and hold +0.031 ns in its sign-off run
-(corr_feco_8). Flat timing of the revision needs its top and has not been
+partition alone has setup +0.611 ns and hold +0.032 ns in its sign-off run
+(corr_feco_9). Flat timing of the revision needs its top and has not been
 run. The reports in ``flat/`` of the hand-off are those of the revision.
 
 The six SRAMs have a typical view only, derated by 10% early and late at
@@ -287,16 +289,14 @@ supply connection.
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   Revised partition sign-off      SIGNOFF OPEN (corr_feco_8): 586 instances changed, 20 slew pins
-                                   over 0.75 ns at ss_100C_1v60 and 6 at tt_025C_1v80, worst
-                                   1.372 ns, on nets routed again near the load bus corner
-   Revised top                     not signed off; its last run (trg_feco_7) failed sign-off on long
-                                   reroutes (setup -3.308 ns at ss_100C_1v60, 153 slew pins),
-                                   on ``hrdata[20:16]``, whose readback cones the patch missed, and on
-                                   a bench that cannot read the revision's case files. It is being run
-                                   again
+   Revised top                     not signed off; trg_feco_12 routes clean and passes equiv, gatesim
+                                   and the benches, and fails on the detours of its rerouted nets
+                                   (setup -3.098 ns at ss_100C_1v60, 279 slew pins, 10 capacitance
+                                   pins, clock slew 248 ps at tt_025C_1v80, 5 antenna nets) and on the
+                                   partition master in its database, which keeps the frozen LEF's
+                                   obstructions
    Flat timing of the revision     needs the revised top, not run
-   Hand-off of the revision        not written, since the revised top does not exist
+   Hand-off of the revision        not written, since it takes the flat timing of the revision
    Result budget                   broken in every instance (section 6) after three attempts; it would
                                    close with a spare pipeline cycle in stage n+7
    Top slew margin                 worst slew of the frozen top 0.749 ns against 0.75 ns

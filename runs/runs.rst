@@ -156,6 +156,17 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    corr_feco_9     sign-off      +0.611     0.000      +0.032     0           0          226,876     \-      direct global route for the detoured
                                                                                                              nets, 589 instances: 0 slew pins,
                                                                                                              SIGNOFF PASS
+   trg_feco_8      top           +0.069     0.000      +0.013     GRT-0115    8,523 at   \-          \-      pin boxes on every layer: stopped
+                   envelope ECO                                               pass 4
+   trg_feco_9      top           +0.069     0.000      +0.013     GRT-0115    4,411 at   \-          \-      pin boxes on met4 and met5, 132
+                   envelope ECO                                               pass 10                        nets: stopped
+   trg_feco_10     top           +0.069     0.000      +0.013     GRT-0115    1,048 at   \-          \-      boxes for 30 nets: stopped
+                   envelope ECO                                               pass 18
+   trg_feco_11     top           +0.069     0.000      +0.013     \-          9,487 at   \-          \-      global route at infinite capacity:
+                   envelope ECO                                               pass 3                         stopped
+   trg_feco_12     sign-off      -3.098     -36        +0.010     GRT-0115    0          \-          \-      global route's guides, clean route;
+                                                                                                             SIGNOFF FAIL on the detours, equiv
+                                                                                                             and gatesim pass
    eco_checks_1    project       +0.035     0.000      +0.020     \-          \-         \-          \-      mechanism trial, revised partition
                    checks                                                                                    with frozen top: measure stops on
                                                                                                              the stand-in top's power
@@ -192,4 +203,9 @@ trg_signoff_2 flat timing with sign-off's parasitics. trg_budget_1 is a probe of
 ("Top result budget"). eco_checks_1 runs the project's own checks on the
 revised partition with the frozen top standing in for the revised one, as a
 trial of the mechanism only ("Project checks on the envelope revision"). Its
-timing is from flat timing, and its hold figure is at ff_n40C_1v95.
+timing is from flat timing, and its hold figure is at ff_n40C_1v95. The
+timing of trg_feco_8 to trg_feco_11 is that of the patched top before the
+route, on the signed extraction with estimates for the touched nets, and
+their DRC column gives the router's count where the run was stopped
+("Top envelope ECO", section 5). The envelope ECO's figures before and after, for both
+levels, are in "Envelope ECO record".

@@ -9,8 +9,10 @@ folder that holds copies of its ``6_final.odb``, SPEF files and
 ran every session on 3 threads, with the scripts of commit 17a569e
 (trg_feco_1 to trg_feco_3) and 9656a32 (trg_feco_4). Runs trg_feco_5 on
 take the top of trg_eco_9, which trg_signoff_11 signed off, and run on 6
-threads (section 3). Every run read the frozen partition's LEF, Liberty
-files and GDS, since the ECO partition's views were not yet written.
+threads (section 3). Runs trg_feco_1 to trg_feco_7 read the frozen
+partition's LEF, Liberty files and GDS, since the ECO partition's views were
+not yet written, and runs trg_feco_8 to trg_feco_12 read the views of
+corr_feco_8 (section 5).
 
 1 Cones
 =======
@@ -445,25 +447,177 @@ eco/envelope.patch adds) do not exist, so test=cases fails in bench,
 coverage, mutants and gatesim, whatever the layout. The same failure was
 seen in a first run of the function checks alone.
 
-5 Open
+5 Patch, guides and runs trg_feco_8 to trg_feco_12
+==================================================
+
+5.1 Changes to the patch
+------------------------
+
+The runs from trg_feco_8 on take the top of trg_eco_9 as before, read the
+ECO partition's views of corr_feco_8 (LEF, Liberty files and GDS, with the
+same pins as the frozen LEF) and run the synthesis of trg_feco_7, since the
+revised RTL is unchanged. Their scripts are those of commits 8a28eec to
+4e3c6aa, which change the patch as follows.
+
+* ``hrdata[20:16]``: a register pin whose revised cone reads a register or
+  port that its frozen cone does not is copied gate by gate, down to
+  register outputs, macro outputs and ports, with no net matched by value.
+  The five pins take 58 gates, so the patch holds 102 gates where it held
+  44, and the old cones of the five registers go with the sweep (55 cells
+  and diodes).
+* The sweep's removed diodes leave a gap low in the ``ANTENNA_n`` names,
+  and the diodes above it are held under other names until the diode
+  rounds end. The first try held them before the touched nets were found,
+  by the names of their pins, so 1,044 nets with no changed cell on them
+  lost their wires as well (1,168 unwired in all, the clock trunk nets
+  ``clk_root`` and ``clk_regs_west`` among them). The names are now held
+  after the wires are removed, and the same patch leaves 144 nets unwired
+  and 318 to route, the new nets included.
+* A new register's scan input avoids a net that also runs to a partition,
+  an SRAM or a port where a nearer place exists. In the first try
+  ``u_ctrl.loader_config_reg/SCD`` hung on the window net into
+  ``u_corr1/win_data[81]`` and took it to 1.39 ns of slew on placement
+  estimates. With the rule it took the same place in trg_feco_10 to
+  trg_feco_12, so each of its twelve nearest scan flops of that clock has
+  its scan input on such a net.
+* The bench's case run reads the patched case files (``+cases`` on the
+  ``+test=cases`` entry of the ECO's design file). The bench alone on the
+  revised sources passed all 16 items (``signoff run --only bench``).
+
+Before the route, the patched top meets setup at +0.069 ns and hold at
++0.013 ns on the signed extraction with estimates for the touched nets, and
+17 slew pins remain after the repair of the touched nets.
+
+5.2 Guides of the touched nets
+------------------------------
+
+The incremental global route again ended with congestion (GRT-0115) and
+sent 132 of the touched nets outside their pin boxes, ``ld_beat[2]`` over
+2,442 um of guide extent for 636 um of pins. Four ways of routing them were
+tried, each with the same patch and the detailed route capped at 36
+passes.
+
+.. table:: Detailed routes of the touched nets (violations after each pass)
+
+   ===========  ==========================================  ====  ======  ======  ======  ======
+   Run          Guides of the touched nets                  Thr.  Pass 1  Pass 3  Pass 9  Last
+   ===========  ==========================================  ====  ======  ======  ======  ======
+   trg_feco_7   incremental global route                    6     3,858   1,437   517     0 (29)
+   trg_feco_8   pin box on every layer, 132 nets            8     15,294  13,267  \-      8,523 (4)
+   trg_feco_9   pin box on met4 and met5, 132 nets          8     13,904  12,456  5,037   4,411 (10)
+   trg_feco_10  pin box on met4 and met5, 30 nets reaching  8     9,023   6,434   2,745   1,048 (18)
+                more than 400 um beyond their pins
+   trg_feco_11  plain global route at infinite capacity     6     16,819  9,487   \-      9,487 (3)
+   trg_feco_12  incremental global route                    6     4,865   1,498   488     0 (31)
+   ===========  ==========================================  ====  ======  ======  ======  ======
+
+The last column gives the count after the pass in brackets, where the run
+was stopped or ended. Every way that routes the detoured nets straight
+through the spine starts with three to four times the violations of the
+global route's own guides, most of them shorts on met2 and met3 (2,541 on
+met3 in the first pass of trg_feco_10, against 234 in trg_feco_7), and its
+passes slow to over ten minutes each on a few crowded tiles. The box on
+met4 and met5 alone does not keep the nets off met3, since horizontal runs
+find few met5 tracks between the straps. trg_feco_8 to trg_feco_11 were
+stopped, and trg_feco_12 takes the global route's guides as trg_feco_7 did
+(``ECO_TOP_GLOBAL=guides``), which leaves the detours and their timing in
+place. The default of the target stays the box on met4 and met5.
+
+5.3 Run trg_feco_12
+-------------------
+
+trg_feco_12 ran on 6 threads with ``ECO_TOP_GLOBAL=guides``. The patch
+placed 122 new cells and swept 55, the repair of the touched nets brought
+the figures below, and 194 cells were new, resized or moved before the
+route.
+
+::
+
+    functional ECO, patched: slew_violations 194 cap_violations 20 setup_slow_ns -5.940 setup_tns_ns -96.982 hold_slow_ns -0.657 setup_fast_ns 3.114 hold_fast_ns -0.184 hold_tns_ns -0.913
+    functional ECO, repaired: slew_violations 17 cap_violations 0 setup_slow_ns 0.069 setup_tns_ns 0.000 hold_slow_ns 0.247 setup_fast_ns 3.114 hold_fast_ns 0.013 hold_tns_ns 0.000
+    functional ECO: 144 nets unwired, 318 nets to route
+
+The first detailed route went from 4,865 violations to 0 at pass 31, with
+one violation left from pass 22 to pass 30. The antenna check then found 26
+nets (28 pins), and the diode round's detailed route went from 3,113
+violations to 0 at its 22nd pass, its passes taking four to eight minutes
+each near the end. The session took 1 h 56 min from the patch to the
+written database, 58 minutes of it in the first detailed route and 48 in
+the diode round. The finish session's report on the flow's extraction is
+below.
+
+::
+
+    cells_added           266
+    cells_removed          63
+    cells_resized          14
+    cells_moved             0
+    cells_changed         343
+    route_violations        0
+    antenna_nets            5
+    setup_slow_ns      -3.099
+    hold_slow_ns        0.245
+    setup_fast_ns       3.114
+    hold_fast_ns        0.009
+    slew_violations       266
+    cap_violations         10
+
+As in trg_feco_7, the route is clean and the timing is broken by the
+detours of the global route's guides: setup -3.099 ns at ss_100C_1v60 where
+the estimates before the route gave +0.069 ns. The GDS was streamed with
+the partition layout of corr_feco_9, whose pins match those of
+corr_feco_8.
+
+The database, its SPEF files and the GDS went to ``build/pastor_trg_eco``,
+and ``signoff run build/pastor_trg_eco/pastor_trg_eco.toml -j 14 --record``
+judged it with the views of corr_feco_9. The checks of function now pass:
+equiv (the cones of ``hrdata[20:16]`` included), rtl, bench with test=cases
+(16 of 16), coverage, mutants and gatesim (24 of 24), as do frozen, size,
+crossings, routing, LVS and IR. The layout misses are those of the detours,
+and one is new:
+
+::
+
+    fail setup/func/ss_100C_1v60: -3.0979 ns (at least 0), u_ctrl.sram_word[0]_reg/Q to u_ctrl.u_loader.beat_sum_q[10]_reg/D; 23 of 8002 endpoints miss, by 36 ns in all
+    fail slew/func/ss_100C_1v60: 279 pins over; worst eco_65665_/A 5.647 ns (at most 0.75), _65644_/A 4.956 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 10 pins over; worst _65455_/Y 608.1 fF (at most 184), u_ctrl.loader_config_reg/Q 722.1 fF (at most 341.5)
+    fail slew/func/tt_025C_1v80: 248.24 ps (at most 150), u_ctrl.loader_config_reg/CLK; 9 of 2690 pins over
+    fail nets: 5 nets break an antenna rule: capture_data[0] on met3 at u_window0.samples[184]_reg/D (ratio 1166.42, at most 400.00), net22251 on met3 at u_corr2/ld_data[33] (ratio 821.74, at most 400.00), u_ctrl.load_allow[2] on met2 at u_ctrl.loader_allow[2]_reg/D (ratio 1994.47, at most 400.00) and 2 more
+    fail lef/pastor_corr: 7 differences from the LEF that the layout was made with: the obstructions on nwell, the obstructions on pwell, the obstructions on li1, the obstructions on met1, the obstructions on met2 and 2 more
+
+The last is new: the database keeps the frozen partition master, whose
+obstructions differ from those of the ECO partition's abstract, although
+the pins are the same. The master in the database must be replaced by the
+ECO partition's LEF in the session.
+
+DRC is clean (236 rules), and the sign-off counts 255 instances changed
+(187 added, 49 removed, 14 resized, 5 moved) against the goal of under
+1,000, where the flow's count, which includes the new diodes and the
+swept ones, is 343. The top draws 203.20 mW on the workload at tt, against
+200.60 mW frozen, with each partition at the 29.17 mW of its own bench.
+Hold is met at every corner (+0.010 ns at ff_n40C_1v95, +0.012 ns frozen),
+and the shift mode's setup is +7.556 ns at ss.
+
+6 Open
 ======
 
-No ECO top is signed off. The open items are these, in the order in which
-they block:
+No ECO top is signed off. The open items, in the order in which they
+block, are these:
 
-* The patch leaves the ENV_ALLOW readback of ``hrdata[20:16]`` unchanged.
-  The comparison must reach the register's address, for example with
-  patterns that enumerate the AHB address, and the generator now stops
-  there.
-* The incremental global route detours the rerouted nets around the spine
-  (section 3.5), which breaks setup, slew, capacitance, clock slew and two
-  antenna ratios. Two ways remain untried: guides for the touched nets made
-  from their own pin boxes in place of the congested global route, or a
-  sizing pass on the routed parasitics as in the frozen top's ECO stage.
-* The ECO top's bench cannot read the revision's case files from the
-  project root.
-* Flat timing with the four ECO partitions was not run, and every run used
-  the frozen partition's views, since the ECO partition's LEF and Liberty
-  files were not written in time.
-* The route of trg_feco_7 took 70 minutes for its first detailed route and
-  23 for its diode round on 6 threads.
+* The detours of the touched nets. The global route's guides route clean
+  in about two hours, and they break setup (-3.098 ns at ss_100C_1v60),
+  slew (279 pins), capacitance (10 pins), clock slew at tt (248 ps at
+  ``u_ctrl.loader_config_reg/CLK``) and five antenna ratios. The direct ways
+  tried (section 5.2) were stopped short of convergence. Two ways
+  remain: a sizing stage on the routed parasitics of the kind that closed
+  the partition (buffers beside the drivers and a direct global route for
+  the nets over the limit, a few at a time), or buffers on the global-route
+  parasitics ahead of the detailed route.
+* The partition master in the top database must take the ECO partition's
+  LEF, whose obstructions differ from the frozen one's.
+* The new register ``u_ctrl.loader_config_reg`` stands at three misses:
+  its output net (722 fF after the reroute), its clock pin (248 ps at tt)
+  and its scan input, which hangs on a window net into ``u_corr1`` because
+  each of its twelve nearest scan flops has its scan input on such a net.
+* Flat timing with the four ECO partitions and the ECO top, the hand-off
+  and release 1.0 wait for a signed ECO top.

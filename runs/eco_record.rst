@@ -1,0 +1,145 @@
+====================
+Envelope ECO record
+====================
+
+The envelope revision ("Pastor-TRG envelope revision") lets a window pass
+the envelope test with up to ENV_ALLOW of its samples outside the envelope,
+where the frozen design passes it only with none. ENV_ALLOW is a 5-bit
+field of THETA (bits 20:16, reset value 0, which keeps the frozen
+behaviour). It is sent to the partitions on load bus beat code 4 with every
+template load and becomes live at the swap, together with the coefficients
+and bounds. The revision was applied as a functional ECO to the signed
+databases of both levels: the partition of corr_signoff_5 and the top of
+trg_eco_9 (trg_signoff_11). The frozen RTL, scripts and targets are
+unchanged, and the revision is kept as the patch ``eco/envelope.patch``.
+
+1 What changed
+==============
+
+In the partition, counts of the samples outside each bound replace the
+three inside flags, and shadow and live ENV_ALLOW registers load and swap
+with the template (29 new flip-flops). In the top, the AHB-Lite slave holds
+and reads back the field, the crossing's held data widen from 32 to 36 bits,
+and the loader sends the field in the configuration beat (19 new
+flip-flops). The patch was written by comparing the register cones of two
+syntheses, copied into the routed databases, placed in free sites and
+routed incrementally (run records "Partition envelope ECO" and "Top
+envelope ECO").
+
+.. table:: Instances changed against the signed database
+
+   ====================  =================  =================
+   Figure                Partition          Top
+   ====================  =================  =================
+   Run                   corr_feco_9        trg_feco_12
+   Cells added           327                187
+   Cells removed         21                 49
+   Cells resized         41                 14
+   Cells moved           200                5
+   Instances changed     589                255
+   (sign-off, goal
+   under 1,000)
+   ====================  =================  =================
+
+2 Partition before and after
+============================
+
+The table below compares the sign-off of the frozen partition
+(corr_signoff_5) with that of the ECO partition (corr_feco_9). Both give
+SIGNOFF PASS, so TNS is 0 in every mode and corner. Slack is the worst of
+setup, recovery and output setup, and of hold, removal and output hold.
+
+.. table:: Partition sign-off, frozen and ECO
+
+   ===============================  ==================  ==================
+   Figure                           corr_signoff_5      corr_feco_9
+   ===============================  ==================  ==================
+   Verdict                          SIGNOFF PASS        SIGNOFF PASS
+   Setup, func, ss / tt / ff        +0.506 / +1.378 /   +0.611 / +1.434 /
+                                    +1.727 ns           +1.762 ns
+   Setup, shift, ss / tt / ff       +12.714 / +14.113   +12.484 / +13.999
+                                    / +14.652 ns        / +14.581 ns
+   Hold, func and shift,            +0.363 / +0.128 /   +0.335 / +0.098 /
+   ss / tt / ff                     +0.051 ns           +0.032 ns
+   TNS, every mode and corner       0                   0
+   Cells at synthesis               26,900              27,160
+   Cell area                        223,154 um2         226,876 um2
+   Wire length                      977,833 um          1,011,714 um
+   Power (own bench, tt)            28.57 mW            29.17 mW
+   Static drop (sign-off),          0.0199 / 0.0141 %   0.0213 / 0.0144 %
+   VPWR / VGND
+   DRC, antenna, LVS                0, 0, clean         0, 0, clean
+   Equivalence                      2,625 registers     2,654 registers
+   Ports, pins, pin order           \-                  unchanged
+   ===============================  ==================  ==================
+
+The partition's power is that of its own testbench of random windows and
+loads, a stress case, as in the frozen sign-off.
+
+3 Top before and after
+======================
+
+The table below compares the sign-off of the frozen top (trg_signoff_11,
+SIGNOFF PASS) with that of the ECO top (trg_feco_12, SIGNOFF FAIL, 26
+checks passed). The ECO top is not signed off. Its misses come from the
+detours that the incremental global route gives the touched nets around the
+full spine, and from the partition master in the database, which keeps the
+frozen LEF's obstructions ("Top envelope ECO", sections 5 and 6).
+
+.. table:: Top sign-off, frozen and ECO
+
+   ===============================  ==================  ==================
+   Figure                           trg_signoff_11      trg_feco_12
+   ===============================  ==================  ==================
+   Verdict                          SIGNOFF PASS        SIGNOFF FAIL
+   Setup, func, ss / tt / ff        +0.132 / +2.427 /   -3.098 / +2.428 /
+                                    +3.085 ns           +3.086 ns
+   Setup, shift, ss / tt / ff       +8.909 / +10.959    +7.556 / +10.193
+                                    / +11.817 ns        / +11.399 ns
+   Hold, func and shift,            +0.247 / +0.065 /   +0.245 / +0.060 /
+   ss / tt / ff                     +0.012 ns           +0.010 ns
+   TNS, func, ss                    0                   -36 ns (23 of
+                                                        8,002 endpoints)
+   TNS, other modes and corners     0                   0
+   Slew pins over, ss               0                   279
+   Capacitance pins over, ss        0                   10
+   Clock slew, tt                   122.8 ps            248.2 ps
+   Antenna nets                     0                   5
+   Cells placed                     57,407              57,610
+   Cell area                        404,890 um2         406,696 um2
+   Wire length                      3,031,734 um        3,122,094 um
+   Power (workload, tt)             200.60 mW           203.20 mW
+   Static drop (sign-off),          0.060 / 0.048 %     0.060 / 0.048 %
+   VPWR / VGND
+   DRC, LVS                         0, clean            0, clean
+   Equivalence, gatesim             pass                pass
+   Ports, pins, outline             \-                  unchanged
+   Partition LEF against the        same                obstructions differ
+   database's master
+   ===============================  ==================  ==================
+
+4 Flat timing
+=============
+
+Flat timing of the frozen design (trg_signoff_10 with corr_signoff_5) meets
+setup at +0.103 ns at ss_100C_1v60 and hold at +0.019 ns at ff_n40C_1v95,
+and fails only on the result budget. With the ECO partition in all four
+places and the frozen top standing in for the ECO top (eco_checks_1, a
+trial of the mechanism), setup is +0.035 ns and hold +0.020 ns, with the
+result budget broken as before. Flat timing with the ECO top was not run,
+since the ECO top is not signed off.
+
+5 Not checked
+=============
+
+* Flat timing, the measurement (static drop of both levels together), the
+  scan shift and four-state runs on the ECO top: not run, as above. The
+  scan shift and four-state runs passed on the ECO partition with the
+  frozen top (eco_checks_1).
+* ``make eco-partition`` from the patch with the final scripts was not run
+  end to end. Passes 1 and 2 of its sizing stage are those of corr_feco_8,
+  and passes 3 and 4 ran with the recipe's own commands.
+* The top's ECO route read the Liberty views of corr_feco_8, and its
+  sign-off those of corr_feco_9, which differ only inside the partition.
+* ``signoff run --release`` was not run on either ECO level, and the
+  hand-off from the ECO databases was not written.

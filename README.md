@@ -82,36 +82,71 @@ modes at ss_100C_1v60 and ff_n40C_1v95. What is open:
   15.18 mW, and the top counts each partition at that figure;
 - the cell counts, which exceed the estimates at both levels.
 
+The table below gives the targets of the envelope ECO against the sign-off
+of each ECO level: the partition's corr_feco_9 (commit eab3277, SIGNOFF PASS)
+and the top's trg_feco_12 (commit 4e3c6aa, SIGNOFF FAIL).
+
+| Target | Requirement | Partition, corr_feco_9 | Top, trg_feco_12 |
+|---|---|---|---|
+| Instances changed | under 1,000 | 589 | 255 |
+| Outline and pins | unchanged | unchanged | unchanged |
+| Equivalence to the revised RTL | proved | pass (2,654 registers) | pass |
+| Setup, func, ss / tt / ff | met | +0.611 / +1.434 / +1.762 ns | -3.098 / +2.428 / +3.086 ns (23 endpoints miss at ss) |
+| Hold, func, ss / tt / ff | met | +0.335 / +0.098 / +0.032 ns | +0.245 / +0.060 / +0.010 ns |
+| Slew, capacitance, clock slew | within limits | pass | 279 slew pins, 10 capacitance pins, 248 ps clock slew at tt |
+| Antenna, DRC, LVS | none | 0, 0, clean | 5 antenna nets, 0 DRC, LVS clean |
+| Bench, gatesim, coverage, mutants | pass | pass | pass |
+| Power | | 29.17 mW (own bench, tt) | 203.20 mW (workload, tt; frozen 200.60 mW) |
+
 The envelope revision (ENV_ALLOW) is specified in "Pastor-TRG envelope
 revision" and kept as a patch in `eco/`, with its model, cases and benches
 (`make eco-test` passes). Its functional ECO on the signed partition
-(`make DESIGN=pastor_corr eco-partition`, about 3 h 40 min on 6 threads for
-the patch and repair passes) ran end to end in corr_feco_7, and corr_feco_8
-added the stage that sizes drivers on the routed parasitics (commit
-8924c7e), run on corr_feco_7's last repair pass. Its sign-off
-(`signoff/pastor_corr_eco.toml`) gives SIGNOFF OPEN with 28 checks passed:
-equiv, frozen, clock slew, capacitance, antenna, DRC, LVS and port skew pass,
-with 586 instances changed (goal: under 1,000), setup +0.611 ns and hold
-+0.031 ns, and 20 slew pins at ss_100C_1v60 and 6 at tt_025C_1v80 stay on
-the row of `signoff/pending` (worst 1.372 ns at `eco_33118_/B`, on nets that
-the pass routes again near the load bus corner; run record "Partition
-envelope ECO"). The partition ECO is not signed off.
+(`make DESIGN=pastor_corr eco-partition`: patch, three repair passes and
+four sizing passes on the routed parasitics) gives SIGNOFF PASS in
+corr_feco_9 (`signoff/pastor_corr_eco.toml`, 29 checks), with 589 instances
+changed against the goal of under 1,000, setup +0.611 ns, hold +0.032 ns,
+worst slew 0.7385 ns and 29.17 mW (run record "Partition envelope ECO").
+Its last two sizing passes route each net over the limit afresh on a global
+route without capacity, where the incremental global route had sent them 3
+to 11 times their pin box around the load bus corner. The stage ran from
+the database of corr_feco_8 with the recipe's own commands; the whole
+target was not repeated from the patch with these scripts (about 4 hours).
 
 The top's envelope ECO (`make eco-top`, `eco/eco_top.mk`) compares the
 patched and frozen netlists with the SRAMs and partitions as black boxes,
-copies the changed cones into the signed top of trg_eco_9 and places new
-cells on free sites only. In trg_feco_7 its detailed route of 193 nets
-reached 0 violations and the diode round 0, with 136 instances changed, but
-its scratch sign-off failed: the incremental global route laid the
-rerouted nets around the spine (setup -3.308 ns at ss, 153 slew pins, 11
-capacitance pins, clock slew 252 ps at tt, 2 antenna nets), the patch missed
-the cones of `hrdata[20:16]` (equiv fails on them), and the ECO bench cannot
-read the revision's case files (run record "Top envelope ECO"). The cone
-comparison now stops on such a cone, so `make eco-top`, `make eco` and
-`make signoff` stop at the top's patch until it copies them. That run timed
-the top against the frozen partition views; the patched partition's views
-(`make eco-partition-views`) were not yet used there, and flat timing with
-the ECO partitions was not run. There is no signed ECO top. The hand-off and release 1.0 have not been done.
+copies the changed cones into the signed top of trg_eco_9, and copies the
+cones of `hrdata[20:16]`, which random patterns cannot tell apart, gate by
+gate. New cells take free sites only, and the touched nets are routed
+incrementally. In trg_feco_12 (commits 8a28eec to 4e3c6aa,
+on the views of corr_feco_8) the route of 318 nets reached 0 violations and
+its diode round 0, with 255 instances changed, and the sign-off
+of `signoff/pastor_trg_eco.toml` passes equiv, rtl, bench (test=cases
+included), coverage, mutants, gatesim, frozen, crossings, LVS and IR. It
+fails on the detours that the incremental global route gives the touched
+nets around the full spine: setup -3.098 ns at ss_100C_1v60 (23 endpoints),
+279 slew pins, 10 capacitance pins, clock slew 248 ps at tt and 5 antenna
+nets, and on the partition master in the database, which keeps the frozen
+LEF's obstructions (run record "Top envelope ECO", sections 5 and 6). Four
+ways of routing those nets direct (pin boxes as guides, or a global route
+without capacity) were stopped short of convergence. There is no signed
+ECO top, so flat timing with the ECO top, the hand-off from the ECO
+databases and release 1.0 have not been done; the project's checks were
+tried on the ECO partition with the frozen top standing in (eco_checks_1,
+run record "Project checks on the envelope revision"), and the integration
+notes give the frozen design's figures.
+
+The ECO record ("Envelope ECO record" in `runs/`) gives what changed at
+each level, the instance counts and the figures before and after.
+
+## Release
+
+Release 1.0 is not named. Its bar is a clean-checkout `make signoff` with
+SIGNOFF PASS on every configuration, frozen and ECO, and `signoff run
+--release` on each. The frozen levels pass `--release` (corr_signoff_5,
+trg_release_1), and the ECO partition passes its sign-off (corr_feco_9), but
+the ECO top does not pass its sign-off (trg_feco_12), `--release` was not
+run on the ECO levels, and no clean-checkout `make signoff` has run since
+commit 4a260c3.
 
 ## Layout of the repository
 
@@ -159,14 +194,21 @@ again only when the content of its inputs changes. The top reads the
 partition's views (`make DESIGN=pastor_corr views`: LEF, and Liberty for each
 corner written in a session of its own from the routed partition).
 
-`make handoff` gathers GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-in `build/handoff/`. `make signoff` rebuilds both levels to GDS, runs
-`signoff` on each and then the project's own scripts (flat timing across both
-levels, the measurement script, the scan shift and four-state runs, each with
-its bad input), and writes each verdict and result to
-`build/signoff/summary.txt`. It takes hours and runs outside CI. Its last
-run end to end from a clean checkout was at commit 4a260c3 (trg_signoff_2),
-with SIGNOFF PASS for the partition, SIGNOFF FAIL for the top, and a pass
-from every script and its bad input. The figures of the status table come
+`make handoff` gathers what chip assembly receives from the envelope ECO
+databases into `build/handoff/`: the top's GDS, netlist and SPEF, the
+partition's LEF, Liberty for each corner, netlist, SPEF and budgets, the SDC
+of each mode, the flat timing reports of the ECO levels and the ECO records,
+with a manifest, and stops on any missing input ("Pastor-TRG integration
+notes"). `make handoff-frozen` gathers the frozen design's views in
+`build/handoff_frozen/`. `make eco` builds both ECO levels from the signed
+databases. `make signoff` rebuilds both levels to GDS and both ECO levels,
+runs `signoff` on each of the four configurations and then the project's own
+scripts (flat timing across both levels, the measurement script, the scan
+shift and four-state runs, each with its bad input) on the frozen and on the
+ECO levels (`REVISION=eco`), then the hand-off, and writes each verdict and
+result to `build/signoff/summary.txt`. It takes hours and runs outside CI.
+Its last run end to end from a clean checkout was at commit 4a260c3
+(trg_signoff_2), with SIGNOFF PASS for the partition, SIGNOFF FAIL for the
+top, and a pass from every script and its bad input. The figures of the status table come
 from the stage builds and sign-off runs that it names, not from one
 `make signoff` of a clean checkout.
