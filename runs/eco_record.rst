@@ -118,6 +118,11 @@ frozen LEF's obstructions ("Top envelope ECO", sections 5 and 6).
    database's master
    ===============================  ==================  ==================
 
+The layout of the ECO top is shown in ``runs/pastor_trg_eco_route.png``,
+drawn by ``flow/image.tcl`` from its ``6_final.odb`` (cells and macros only)
+and scaled to 610 x 631 pixels with ImageMagick's ``convert -resize
+610x631 -colors 64``, like the picture of the frozen top.
+
 4 Flat timing
 =============
 
