@@ -649,6 +649,8 @@ top database is not replaced.
    ECO_TOP_THREADS     3                       threads of each session
    ECO_TOP_PASSES      36                      passes of each detailed route
    ECO_TOP_ANTENNAS    1                       diode rounds at most
+   ECO_TOP_GLOBAL      guides                  global route of the touched
+                                               nets: guides, boxes or direct
    ==================  ======================  =================================
 
 10.2 Cone comparison
@@ -730,9 +732,9 @@ The incremental global route takes the usage of the frozen nets from their
 stored guides, sees the spine as full, and with ``-allow_congestion`` routes
 the touched nets around it. In trg_feco_7 they came back 2.5 times as long
 as their pin boxes, some over ten times, which broke setup (-3.293 ns at
-ss_100C_1v60) and left 153 slew pins. A net whose guides now reach more
-than 400 um beyond its pin box is given the box as its guide on met4 and
-met5, with the gcells around each pin on every routing layer, and the
+ss_100C_1v60) and left 153 slew pins. With ``ECO_TOP_GLOBAL=boxes``, a net
+whose guides reach more than 400 um beyond its pin box is given the box as
+its guide on met4 and met5, with the gcells around each pin on every routing layer, and the
 detailed router, which sees the real wires, takes the direct path. The
 upper layers carry a tenth of the top's wire. Boxes on every layer, or for
 every net that left its box by any amount, sent the nets through the
@@ -740,7 +742,13 @@ spine's lower layers and started the detailed route from 15,294 and 13,904
 violations (trg_feco_8, trg_feco_9). Clock nets keep the global route's
 guides. ``ECO_TOP_GLOBAL=direct`` instead routes the unwired nets with a
 plain global route at infinite capacity, as the partition's last sizing
-passes do.
+passes do. Neither way converged: the box on met4 and met5 for the 30 nets
+reaching more than 400 um beyond their pins stood at 1,048 violations after
+18 passes (trg_feco_10), and the plain route at 9,487 after 3
+(trg_feco_11). The target therefore keeps the incremental route's own
+guides (``ECO_TOP_GLOBAL=guides``, the default), which route clean in about
+two hours (trg_feco_12) and leave the detours and their timing misses in
+place.
 
 The diodes that the sweep removes leave gaps in the ``ANTENNA_n`` names,
 and the diodes above the first gap are held under other names until the
@@ -770,3 +778,8 @@ The top's bench runs from the project's root and reads its case files from
 The revised bench takes the folder from ``+cases``, and the ECO's design
 file adds it to the ``+test=cases`` run with the patched case folder. The
 bench alone on the revised sources passed all 16 items with it.
+
+The database keeps the partition master that the frozen top was built with.
+Its pins are those of the ECO partition's LEF, but its obstructions are not,
+and the sign-off of trg_feco_12 fails its macro check on seven obstruction
+layers. The master must take the ECO partition's LEF in the session.

@@ -12,6 +12,7 @@ ECO_TOP_THREADS  ?= 3
 ECO_TOP_ANTENNAS ?= 1
 ECO_TOP_PASSES   ?= 36
 ECO_TOP_TRIES    ?= 6
+ECO_TOP_GLOBAL   ?= guides
 
 ECO_CORR_LEF  := $(ECO_CORR_VIEWS)/pastor_corr.lef
 ECO_CORR_LIBS := $(ECO_CORR_VIEWS)/pastor_corr_ss_100C_1v60.lib $(ECO_CORR_VIEWS)/pastor_corr_ff_n40C_1v95.lib
@@ -51,7 +52,7 @@ $(ECO_TOP_OUT)/eco_patch.tcl: eco/functional_eco_top.py eco/functional_eco.py $(
 # and is run again from the start with that net's wires removed too.
 ECO_TOP_OPENROAD = ECO_BASE=$(ECO_TOP_BASE) ECO_PATCH=$(ECO_TOP_OUT)/eco_patch.tcl OUT_DIR=$(ECO_TOP_OUT) \
   MACRO_LIBS="$(SRAM_LIB) $(ECO_CORR_LIBS)" ECO_ANTENNA_ROUNDS=$(ECO_TOP_ANTENNAS) ECO_ROUTE_PASSES=$(ECO_TOP_PASSES) \
-  THREADS=$(ECO_TOP_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_TOP_THREADS)
+  ECO_TOP_GLOBAL=$(ECO_TOP_GLOBAL) THREADS=$(ECO_TOP_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_TOP_THREADS)
 
 $(ECO_TOP_OUT)/6_final.odb: eco/functional_eco_top.tcl eco/functional_eco_top_finish.tcl \
     eco/eco_place.tcl eco/keep_parasitics.py flow/common.tcl flow/report.tcl \

@@ -67,10 +67,11 @@ foreach net [$block getNets] {
   }
 }
 
-# ECO_TOP_GLOBAL=direct routes the unwired nets with a plain global route
-# at infinite capacity in place of the incremental one and its box guides,
-# and ECO_TOP_GLOBAL=guides keeps the incremental route's own guides
-set global_mode [expr {[info exists ::env(ECO_TOP_GLOBAL)] ? $::env(ECO_TOP_GLOBAL) : "boxes"}]
+# ECO_TOP_GLOBAL=guides keeps the incremental route's own guides, the only
+# way that routed clean (trg_feco_12). boxes gives the detoured nets their
+# pin box on met4 and met5, and direct routes the unwired nets with a plain
+# global route at infinite capacity. Neither converged (trg_feco_10, 11).
+set global_mode [expr {[info exists ::env(ECO_TOP_GLOBAL)] ? $::env(ECO_TOP_GLOBAL) : "guides"}]
 if {$global_mode ni {boxes direct guides}} {
   error "ECO_TOP_GLOBAL must be boxes, direct or guides, not $global_mode"
 }

@@ -521,7 +521,7 @@ met4 and met5 alone does not keep the nets off met3, since horizontal runs
 find few met5 tracks between the straps. trg_feco_8 to trg_feco_11 were
 stopped, and trg_feco_12 takes the global route's guides as trg_feco_7 did
 (``ECO_TOP_GLOBAL=guides``), which leaves the detours and their timing in
-place. The default of the target stays the box on met4 and met5.
+place. The target's default is now ``ECO_TOP_GLOBAL=guides``.
 
 5.3 Run trg_feco_12
 -------------------
