@@ -295,7 +295,8 @@ supply connection.
                                    pins, clock slew 248 ps at tt_025C_1v80, 5 antenna nets) and on the
                                    partition master in its database, which keeps the frozen LEF's
                                    obstructions
-   Flat timing of the revision     needs the revised top, not run
+   Flat timing of the revision     fails with the revised top of trg_feco_12: setup -3.098 ns at
+                                   ss_100C_1v60, and the load bus budget at ``ld_valid``
    Hand-off of the revision        not written, since it takes the flat timing of the revision
    Result budget                   broken in every instance (section 6) after three attempts; it would
                                    close with a spare pipeline cycle in stage n+7

@@ -131,16 +131,41 @@ setup at +0.103 ns at ss_100C_1v60 and hold at +0.019 ns at ff_n40C_1v95,
 and fails only on the result budget. With the ECO partition in all four
 places and the frozen top standing in for the ECO top (eco_checks_1, a
 trial of the mechanism), setup is +0.035 ns and hold +0.020 ns, with the
-result budget broken as before. Flat timing with the ECO top was not run,
-since the ECO top is not signed off.
+result budget broken as before. With the ECO partition and the ECO top of
+trg_feco_12 (``make REVISION=eco flat``, on the sign-off parasitics of
+corr_feco_9 and trg_feco_12), flat timing fails as the top does, and the
+load bus budget breaks as well, since ``ld_valid``, driven afresh by the
+patch, is among the detoured nets.
+
+.. table:: Flat timing with the ECO levels
+
+   ======  ============  ==========  ==========  =========  ==========
+   Mode    Corner        Setup WNS   Setup TNS   Hold WNS   Hold TNS
+   ======  ============  ==========  ==========  =========  ==========
+   func    ss_100C_1v60  -3.098      -38.449     +0.245     0
+   func    ff_n40C_1v95  +3.196      0           +0.018     0
+   shift   ss_100C_1v60  +7.556      0           +0.245     0
+   shift   ff_n40C_1v95  +11.399     0           +0.018     0
+   ======  ============  ==========  ==========  =========  ==========
+
+::
+
+    FAIL  func ss_100C_1v60: u_corr0 load: top side 12.575 ns over its outside budget of 9.333 ns (u_corr0/ld_valid)
+    FAIL  func ss_100C_1v60: u_corr3 load: top side 13.452 ns over its outside budget of 9.333 ns (u_corr3/ld_valid)
+    FLAT FAIL
+
+Clock insertion at ss_100C_1v60 is 6.076 ns (skew 1.399 ns) at the top's
+registers and 5.640 to 5.695 ns (skew 0.468 ns) in the partitions, against
+6.030 and 5.550 to 5.601 ns frozen. The scan shift run passes on the ECO
+netlists (``make REVISION=eco scan-shift``: 32 chains, 1,370 cycles), so the
+new registers shift in their chains, and the four-state run passes
+(``make REVISION=eco four-state``).
 
 5 Not checked
 =============
 
-* Flat timing, the measurement (static drop of both levels together), the
-  scan shift and four-state runs on the ECO top: not run, as above. The
-  scan shift and four-state runs passed on the ECO partition with the
-  frozen top (eco_checks_1).
+* The measurement (static drop of both levels together) and the bad
+  inputs of the checks were not run on the ECO levels.
 * ``make eco-partition`` from the patch with the final scripts was not run
   end to end. Passes 1 and 2 of its sizing stage are those of corr_feco_8,
   and passes 3 and 4 ran with the recipe's own commands.

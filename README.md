@@ -129,11 +129,11 @@ nets, and on the partition master in the database, which keeps the frozen
 LEF's obstructions (run record "Top envelope ECO", sections 5 and 6). Four
 ways of routing those nets direct (pin boxes as guides, or a global route
 without capacity) were stopped short of convergence. There is no signed
-ECO top, so flat timing with the ECO top, the hand-off from the ECO
-databases and release 1.0 have not been done; the project's checks were
-tried on the ECO partition with the frozen top standing in (eco_checks_1,
-run record "Project checks on the envelope revision"), and the integration
-notes give the frozen design's figures.
+ECO top, so the hand-off from the ECO databases and release 1.0 have not
+been done. Flat timing with both ECO levels (`make REVISION=eco flat`) fails
+as the top does (setup -3.098 ns at ss, TNS -38.449 ns, hold +0.018 ns at
+ff) and breaks the load bus budget at `ld_valid`; the scan shift and
+four-state runs pass on the ECO netlists.
 
 The ECO record ("Envelope ECO record" in `runs/`) gives what changed at
 each level, the instance counts and the figures before and after.
