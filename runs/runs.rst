@@ -170,6 +170,8 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    eco_checks_1    project       +0.035     0.000      +0.020     \-          \-         \-          \-      mechanism trial, revised partition
                    checks                                                                                    with frozen top: measure stops on
                                                                                                              the stand-in top's power
+   eco_checks_2    project       -3.098     -38.449    +0.018     \-          \-         \-          \-      both ECO levels: flat fails with the
+                   checks                                                                                    top, scan shift and four-state pass
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement
@@ -203,7 +205,9 @@ trg_signoff_2 flat timing with sign-off's parasitics. trg_budget_1 is a probe of
 ("Top result budget"). eco_checks_1 runs the project's own checks on the
 revised partition with the frozen top standing in for the revised one, as a
 trial of the mechanism only ("Project checks on the envelope revision"). Its
-timing is from flat timing, and its hold figure is at ff_n40C_1v95. The
+timing is from flat timing, and its hold figure is at ff_n40C_1v95, as are
+those of eco_checks_2, the same checks on corr_feco_9 and trg_feco_12
+("Envelope ECO record", section 4). The
 timing of trg_feco_8 to trg_feco_11 is that of the patched top before the
 route, on the signed extraction with estimates for the touched nets, and
 their DRC column gives the router's count where the run was stopped
