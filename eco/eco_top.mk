@@ -8,11 +8,18 @@
 ECO_TOP_BASE     ?= build/pastor_trg
 ECO_TOP_OUT      ?= build/pastor_trg_eco
 ECO_CORR_VIEWS   ?= build/pastor_corr_eco
-ECO_TOP_THREADS  ?= 3
+ECO_TOP_THREADS  ?= 6
 ECO_TOP_ANTENNAS ?= 1
+ECO_SIZING_ANTENNAS ?= 3
 ECO_TOP_PASSES   ?= 36
 ECO_TOP_TRIES    ?= 6
 ECO_TOP_GLOBAL   ?= guides
+ECO_TOP_SIZING   ?= 0
+
+# The finish session takes the patch session's route, or with
+# ECO_TOP_SIZING=1 that of the repair session, whose direct routes did not
+# converge (trg_feco_13, trg_feco_14)
+ECO_TOP_ROUTED := $(if $(filter 1,$(ECO_TOP_SIZING)),eco_2_sizing,eco_1_route)
 
 ECO_CORR_LEF  := $(ECO_CORR_VIEWS)/pastor_corr.lef
 ECO_CORR_LIBS := $(ECO_CORR_VIEWS)/pastor_corr_ss_100C_1v60.lib $(ECO_CORR_VIEWS)/pastor_corr_ff_n40C_1v95.lib
@@ -46,29 +53,52 @@ $(ECO_TOP_OUT)/eco_patch.tcl: eco/functional_eco_top.py eco/functional_eco.py $(
 # Layout
 # ------------------------------------------------------------------------------
 
-# The patch, repair, route and diode rounds run in one session, and the
-# fill and views in a second. A session whose detailed route stops on a pin
-# without an access point exits with code 3, having listed the pin's net,
-# and is run again from the start with that net's wires removed too.
+# The patch, repair, route and diode rounds run in one session, the repair
+# of the route's detours in a second (with ECO_TOP_SIZING=1), the fill and
+# views in a third, and a last one reads the layout back with the ECO
+# partition's abstract. A
+# session whose detailed route stops on a pin without an access point exits
+# with code 3, having listed the pin's net, and is run again from the start
+# with that net's wires removed too.
 ECO_TOP_OPENROAD = ECO_BASE=$(ECO_TOP_BASE) ECO_PATCH=$(ECO_TOP_OUT)/eco_patch.tcl OUT_DIR=$(ECO_TOP_OUT) \
-  MACRO_LIBS="$(SRAM_LIB) $(ECO_CORR_LIBS)" ECO_ANTENNA_ROUNDS=$(ECO_TOP_ANTENNAS) ECO_ROUTE_PASSES=$(ECO_TOP_PASSES) \
-  ECO_TOP_GLOBAL=$(ECO_TOP_GLOBAL) THREADS=$(ECO_TOP_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_TOP_THREADS)
+  MACRO_LIBS="$(SRAM_LIB) $(ECO_CORR_LIBS)" ECO_ANTENNA_ROUNDS=$(ECO_TOP_ANTENNAS) ECO_SIZING_ANTENNA_ROUNDS=$(ECO_SIZING_ANTENNAS) ECO_ROUTE_PASSES=$(ECO_TOP_PASSES) \
+  ECO_TOP_GLOBAL=$(ECO_TOP_GLOBAL) ECO_TOP_ROUTED=$(ECO_TOP_ROUTED) THREADS=$(ECO_TOP_THREADS) openroad -exit -no_init -no_splash -threads $(ECO_TOP_THREADS)
 
-$(ECO_TOP_OUT)/6_final.odb: eco/functional_eco_top.tcl eco/functional_eco_top_finish.tcl \
-    eco/eco_place.tcl eco/keep_parasitics.py flow/common.tcl flow/report.tcl \
-    $(ECO_TOP_OUT)/eco_patch.tcl $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_final_slow.spef \
-    $(ECO_TOP_BASE)/6_final_fast.spef $(ECO_CORR_LIBS) $(SRAM_LIB) $(SDC_FILE)
-	rm -f $(ECO_TOP_OUT)/eco_1.clear $(ECO_TOP_OUT)/eco_1_*.log
+# $(1): the script, $(2): the log's stem, $(3): the file of nets to clear
+define eco_top_session
+	rm -f $(3) $(ECO_TOP_OUT)/$(2)_[0-9]*.log
 	@for try in $$(seq 1 $(ECO_TOP_TRIES)); do \
 	  status=0; \
-	  $(ECO_TOP_OPENROAD) eco/functional_eco_top.tcl > $(ECO_TOP_OUT)/eco_1_$$try.log 2>&1 || status=$$?; \
+	  $(ECO_TOP_OPENROAD) $(1) > $(ECO_TOP_OUT)/$(2)_$$try.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -ne 3 ] || [ $$try -eq $(ECO_TOP_TRIES) ]; then \
-	    echo "top ECO session, try $$try: failed with status $$status" >&2; exit 1; \
+	    echo "$(1), try $$try: failed with status $$status" >&2; exit 1; \
 	  fi; \
-	  echo "top ECO session, try $$try: route stopped on a pin without access, run again"; \
+	  echo "$(1), try $$try: route stopped on a pin without access, run again"; \
 	done
+endef
+
+$(ECO_TOP_OUT)/eco_1_route.odb: eco/functional_eco_top.tcl eco/eco_place.tcl eco/keep_parasitics.py \
+    flow/common.tcl flow/report.tcl $(ECO_TOP_OUT)/eco_patch.tcl $(ECO_TOP_BASE)/6_final.odb \
+    $(ECO_TOP_BASE)/6_final_slow.spef $(ECO_TOP_BASE)/6_final_fast.spef $(ECO_CORR_LIBS) $(SRAM_LIB) $(SDC_FILE)
+	$(call eco_top_session,eco/functional_eco_top.tcl,eco_1,$(ECO_TOP_OUT)/eco_1.clear)
+
+# The repair session extracts the routed patch in a session of its own, and
+# runs up to ECO_SIZING_ANTENNAS antenna rounds
+$(ECO_TOP_OUT)/eco_2_sizing.odb: eco/functional_eco_top_sizing.tcl eco/eco_place.tcl flow/common.tcl \
+    flow/report.tcl $(ECO_TOP_OUT)/eco_1_route.odb $(ECO_CORR_LIBS) $(SRAM_LIB) $(SDC_FILE)
+	ECO_SIZING_EXTRACT=1 $(ECO_TOP_OPENROAD) eco/functional_eco_top_sizing.tcl > $(ECO_TOP_OUT)/eco_2_extract.log 2>&1
+	$(call eco_top_session,eco/functional_eco_top_sizing.tcl,eco_2,$(ECO_TOP_OUT)/eco_2.clear)
+
+# The database keeps the partition master that the frozen top was built
+# with, whose obstructions differ from the ECO partition's abstract, though
+# the pins are the same. The last session reads the finished layout back
+# from its DEF with the ECO partition's LEF.
+$(ECO_TOP_OUT)/6_final.odb: eco/functional_eco_top_finish.tcl eco/functional_eco_top_master.tcl \
+    flow/common.tcl flow/report.tcl $(ECO_TOP_OUT)/$(ECO_TOP_ROUTED).odb $(ECO_CORR_LEF) $(SRAM_LEF) $(SDC_FILE)
 	$(ECO_TOP_OPENROAD) eco/functional_eco_top_finish.tcl > $(ECO_TOP_OUT)/eco.log 2>&1
+	MACRO_LEFS="$(SRAM_LEF) $(ECO_CORR_LEF)" $(ECO_TOP_OPENROAD) eco/functional_eco_top_master.tcl \
+	  > $(ECO_TOP_OUT)/eco_master.log 2>&1
 	cat $(ECO_TOP_OUT)/eco.rpt
 
 # The stream takes the kit's SRAM layout and the patched partition's own,

@@ -5,7 +5,11 @@
 source flow/common.tcl
 source flow/report.tcl
 
-read_db $out_dir/eco_1_route.odb
+# The route of the patch session (eco_1_route) or of the repair session
+# (eco_2_sizing), with the detailed route's report of each
+set routed [expr {[info exists ::env(ECO_TOP_ROUTED)] ? $::env(ECO_TOP_ROUTED) : "eco_1_route"}]
+set route_report [dict get {eco_1_route eco_1 eco_2_sizing eco_2_sizing} $routed]
+read_db $out_dir/$routed.odb
 read_timing
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set ::clock_tree_built 1
@@ -32,10 +36,10 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-if {![file exists $out_dir/eco_1.drc.rpt]} {
-  error "the ECO session wrote no $out_dir/eco_1.drc.rpt"
+if {![file exists $out_dir/$route_report.drc.rpt]} {
+  error "the routing session wrote no $out_dir/$route_report.drc.rpt"
 }
-set violations [llength [regexp -all -inline {violation type} [exec cat $out_dir/eco_1.drc.rpt]]]
+set violations [llength [regexp -all -inline {violation type} [exec cat $out_dir/$route_report.drc.rpt]]]
 puts "functional ECO: $violations route violations"
 
 # ------------------------------------------------------------------------------
@@ -100,7 +104,8 @@ dict set figures cells_changed [expr {[dict get $figures cells_added] + [dict ge
 # Database, views and report
 # ------------------------------------------------------------------------------
 
-write_db $out_dir/6_final.odb
+# The master session reads the DEF back into 6_final.odb
+write_db $out_dir/eco_3_fill.odb
 write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 
@@ -125,6 +130,10 @@ dict set figures cap_violations   [sta::max_capacitance_violation_count]
 set report [open $out_dir/eco.rpt w]
 puts $report [exec cat $out_dir/eco_1.rpt]
 puts $report ""
+if {$routed eq "eco_2_sizing"} {
+  puts $report [exec cat $out_dir/eco_2_sizing.rpt]
+  puts $report ""
+}
 dict for {name value} $figures {
   puts $report [format "%-16s %8s" $name $value]
 }
