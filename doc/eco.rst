@@ -612,46 +612,62 @@ resized and moved) must stay below 1,000.
 database. The revised RTL is synthesized with the top's own script and
 settings, with ``pastor_corr`` a black box as in the frozen synthesis, and
 eco/functional_eco_top.py compares the register cones of the two netlists
-and writes the patch. The layout work then runs in the two OpenROAD
-sessions listed below.
+and writes the patch. The layout work then runs in the OpenROAD sessions
+listed below.
 
 .. table:: Sessions of the top ECO
 
-   ===================================  =======================================
-   Script                               Work
-   ===================================  =======================================
-   eco/functional_eco_top.tcl           copies the new cones into the routed
-                                        database, sweeps dead gates, places
-                                        the new cells, adds the new registers
-                                        to the scan chains of their clocks,
-                                        repairs the touched nets, routes them
-                                        incrementally and runs the diode
-                                        rounds
-   eco/functional_eco_top_finish.tcl    fill, views, extraction at both
-                                        corners and the report of changes
-                                        against the signed database
-   ===================================  =======================================
+   ====================================  =======================================
+   Script                                Work
+   ====================================  =======================================
+   eco/functional_eco_top.tcl            copies the new cones into the routed
+                                         database, sweeps dead gates, places
+                                         the new cells, adds the new registers
+                                         to the scan chains of their clocks,
+                                         repairs the touched nets, routes them
+                                         incrementally and runs the diode
+                                         rounds
+   eco/functional_eco_top_sizing.tcl     with ``ECO_TOP_SIZING=1`` only:
+                                         extracts the routed patch in a session
+                                         of its own, then repairs the detoured
+                                         nets and those over a limit on
+                                         estimates, splits a clock leaf over
+                                         the limit, and routes them on a global
+                                         route without capacity
+   eco/functional_eco_top_finish.tcl     fill, views, extraction at both
+                                         corners and the report of changes
+                                         against the signed database
+   eco/functional_eco_top_master.tcl     reads the finished layout back from
+                                         its DEF with the SRAM's and the ECO
+                                         partition's LEFs into ``6_final.odb``
+   ====================================  =======================================
 
 The variables of the target are listed below. The top reads the partition's
 views from ``ECO_CORR_VIEWS``, which holds the ECO partition's LEF, Liberty
-files and GDS. The LEF keeps the frozen pins, so the master stored in the
-top database is not replaced.
+files and GDS. The LEF keeps the frozen pins, so the patch session keeps the
+master stored in the top database, and the last session replaces it
+(section 10.4).
 
 .. table:: Variables of eco/eco_top.mk
 
-   ==================  ======================  =================================
-   Variable            Default                 Meaning
-   ==================  ======================  =================================
-   ECO_TOP_BASE        build/pastor_trg        signed top: 6_final.odb, its
-                                               SPEF files and 1_synth.v
-   ECO_TOP_OUT         build/pastor_trg_eco    output folder
-   ECO_CORR_VIEWS      build/pastor_corr_eco   partition views
-   ECO_TOP_THREADS     3                       threads of each session
-   ECO_TOP_PASSES      36                      passes of each detailed route
-   ECO_TOP_ANTENNAS    1                       diode rounds at most
-   ECO_TOP_GLOBAL      guides                  global route of the touched
-                                               nets: guides, boxes or direct
-   ==================  ======================  =================================
+   ====================  ======================  =================================
+   Variable              Default                 Meaning
+   ====================  ======================  =================================
+   ECO_TOP_BASE          build/pastor_trg        signed top: 6_final.odb, its
+                                                 SPEF files and 1_synth.v
+   ECO_TOP_OUT           build/pastor_trg_eco    output folder
+   ECO_CORR_VIEWS        build/pastor_corr_eco   partition views
+   ECO_TOP_THREADS       6                       threads of each session, as in
+                                                 trg_feco_12
+   ECO_TOP_PASSES        36                      passes of each detailed route
+   ECO_TOP_ANTENNAS      1                       diode rounds of the patch
+                                                 session at most
+   ECO_TOP_GLOBAL        guides                  global route of the touched
+                                                 nets: guides, boxes or direct
+   ECO_TOP_SIZING        0                       1 runs the repair session
+   ECO_SIZING_ANTENNAS   3                       diode rounds of the repair
+                                                 session at most
+   ====================  ======================  =================================
 
 10.2 Cone comparison
 --------------------
@@ -779,7 +795,24 @@ The revised bench takes the folder from ``+cases``, and the ECO's design
 file adds it to the ``+test=cases`` run with the patched case folder. The
 bench alone on the revised sources passed all 16 items with it.
 
-The database keeps the partition master that the frozen top was built with.
-Its pins are those of the ECO partition's LEF, but its obstructions are not,
-and the sign-off of trg_feco_12 fails its macro check on seven obstruction
-layers. The master must take the ECO partition's LEF in the session.
+The patch session keeps the partition master that the frozen top was built
+with. Its pins are those of the ECO partition's LEF, but its obstructions
+are not, and the sign-off of trg_feco_12 failed its macro check on seven
+obstruction layers. A master read from a LEF cannot take other
+obstructions in place, so the last session reads the finished layout back
+from its DEF with the ECO partition's LEF; the GDS is streamed from the same
+DEF. On the layout of trg_feco_12 (trg_feco_12m) the macro check passes.
+
+10.5 Outcome
+------------
+
+The incremental global route sends the touched nets that cross the spine
+under the partitions, or the channel between the SRAM columns, round the
+full gcells, and the routed top misses setup by 3.098 ns at ss_100C_1v60
+with 279 slew pins. Every way of routing those nets direct was stopped
+short of convergence, in the patch session (pin boxes, a global route
+without capacity) and in a repair session on the routed patch (run record
+"Top envelope ECO", sections 5 and 6): the wires of the frozen top leave no
+room there on any layer. The ECO top is therefore not signed off, and its
+best database is trg_feco_12m. The cause lies in the patch, which adds wire
+across the spine and the channel.

@@ -67,6 +67,13 @@ The views of the frozen levels (GDS, LEF and Liberty of both levels, their
 netlists, SPEF and SDC) are written by ``make handoff-frozen`` into
 ``build/handoff_frozen/``.
 
+The revision's hand-off was written from the ECO partition of corr_feco_9,
+which is signed off, and the ECO top of trg_feco_12m, which is not (section
+10): its GDS and netlist are of a layout that misses setup at ss_100C_1v60
+and the slew limits on the nets that the revision rerouted. Its ``SOURCES``
+file names the commit that wrote it, and its ``MANIFEST`` the SHA-256 of
+every file.
+
 3 Pins
 ======
 
@@ -131,7 +138,9 @@ The block draws 200.60 mW at tt_025C_1v80 in the workload of its sign-off
 (trg_signoff_10), with each partition at the 28.57 mW of its own testbench,
 which is a stress case. The revised partition draws 29.17 mW in its sign-off
 run (corr_feco_9) and its own worst drop is 0.021%. The revised top draws
-203.20 mW in its sign-off run (trg_feco_12), which is not signed off.
+203.20 mW in its sign-off run (trg_feco_12m), which is not signed off, and
+the drop of both revised levels at the partition pins is 0.905% (VPWR) and
+0.888% (VGND) (``make REVISION=eco measure``, eco_checks_3).
 
 5 Clocks and resets
 ===================
@@ -289,15 +298,16 @@ supply connection.
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   Revised top                     not signed off; trg_feco_12 routes clean and passes equiv, gatesim
-                                   and the benches, and fails on the detours of its rerouted nets
-                                   (setup -3.098 ns at ss_100C_1v60, 279 slew pins, 10 capacitance
-                                   pins, clock slew 248 ps at tt_025C_1v80, 5 antenna nets) and on the
-                                   partition master in its database, which keeps the frozen LEF's
-                                   obstructions
-   Flat timing of the revision     fails with the revised top of trg_feco_12: setup -3.098 ns at
+   Revised top                     not signed off; trg_feco_12m routes clean and passes equiv,
+                                   gatesim, the benches and the macro check, and fails on the
+                                   detours of its rerouted nets (setup -3.098 ns at ss_100C_1v60,
+                                   279 slew pins, 10 capacitance pins, clock slew 248 ps at
+                                   tt_025C_1v80, 5 antenna nets), after three kinds of attempt to
+                                   route them direct
+   Flat timing of the revision     fails with the revised top of trg_feco_12m: setup -3.098 ns at
                                    ss_100C_1v60, and the load bus budget at ``ld_valid``
-   Hand-off of the revision        not written, since it takes the flat timing of the revision
+   Hand-off of the revision        written from corr_feco_9 and trg_feco_12m, whose top is not
+                                   signed off
    Result budget                   broken in every instance (section 6) after three attempts; it would
                                    close with a spare pipeline cycle in stage n+7
    Top slew margin                 worst slew of the frozen top 0.749 ns against 0.75 ns

@@ -31,7 +31,7 @@ envelope ECO").
    ====================  =================  =================
    Figure                Partition          Top
    ====================  =================  =================
-   Run                   corr_feco_9        trg_feco_12
+   Run                   corr_feco_9        trg_feco_12m
    Cells added           327                187
    Cells removed         21                 49
    Cells resized         41                 14
@@ -80,16 +80,18 @@ loads, a stress case, as in the frozen sign-off.
 ======================
 
 The table below compares the sign-off of the frozen top (trg_signoff_11,
-SIGNOFF PASS) with that of the ECO top (trg_feco_12, SIGNOFF FAIL, 26
-checks passed). The ECO top is not signed off. Its misses come from the
-detours that the incremental global route gives the touched nets around the
-full spine, and from the partition master in the database, which keeps the
-frozen LEF's obstructions ("Top envelope ECO", sections 5 and 6).
+SIGNOFF PASS) with that of the ECO top (trg_feco_12m, SIGNOFF FAIL, 27
+checks passed), the best routed database of the ECO top: the layout of
+trg_feco_12 read back with the ECO partition's LEF. The ECO top is not
+signed off. Its misses come from the detours that the incremental global
+route gives the touched nets around the full spine ("Top envelope ECO",
+sections 5 to 8). trg_feco_12 itself (26 checks passed) failed the macro
+check as well, since its database kept the frozen partition master.
 
 .. table:: Top sign-off, frozen and ECO
 
    ===============================  ==================  ==================
-   Figure                           trg_signoff_11      trg_feco_12
+   Figure                           trg_signoff_11      trg_feco_12m
    ===============================  ==================  ==================
    Verdict                          SIGNOFF PASS        SIGNOFF FAIL
    Setup, func, ss / tt / ff        +0.132 / +2.427 /   -3.098 / +2.428 /
@@ -111,15 +113,19 @@ frozen LEF's obstructions ("Top envelope ECO", sections 5 and 6).
    Power (workload, tt)             200.60 mW           203.20 mW
    Static drop (sign-off),          0.060 / 0.048 %     0.060 / 0.048 %
    VPWR / VGND
+   Static drop of both levels       0.886 / 0.870 %     0.905 / 0.888 %
+   at the partition pins (make      (trg_signoff_10)    (eco_checks_3)
+   measure), VPWR / VGND
    DRC, LVS                         0, clean            0, clean
    Equivalence, gatesim             pass                pass
    Ports, pins, outline             \-                  unchanged
-   Partition LEF against the        same                obstructions differ
+   Partition LEF against the        same                same
    database's master
    ===============================  ==================  ==================
 
 The layout of the ECO top is shown in ``runs/pastor_trg_eco_route.png``,
-drawn by ``flow/image.tcl`` from its ``6_final.odb`` (cells and macros only)
+drawn by ``flow/image.tcl`` from the ``6_final.odb`` of trg_feco_12 (cells and macros only; the
+layout of trg_feco_12m is the same)
 and scaled to 610 x 631 pixels with ImageMagick's ``convert -resize
 610x631 -colors 64``, like the picture of the frozen top.
 
@@ -131,11 +137,12 @@ setup at +0.103 ns at ss_100C_1v60 and hold at +0.019 ns at ff_n40C_1v95,
 and fails only on the result budget. With the ECO partition in all four
 places and the frozen top standing in for the ECO top (eco_checks_1, a
 trial of the mechanism), setup is +0.035 ns and hold +0.020 ns, with the
-result budget broken as before. With the ECO partition and the ECO top of
-trg_feco_12 (``make REVISION=eco flat``, on the sign-off parasitics of
-corr_feco_9 and trg_feco_12), flat timing fails as the top does, and the
-load bus budget breaks as well, since ``ld_valid``, driven afresh by the
-patch, is among the detoured nets.
+result budget broken as before. With the ECO partition and the ECO top
+(``make REVISION=eco flat``, on the sign-off parasitics of corr_feco_9 and
+trg_feco_12m, run eco_checks_3; eco_checks_2 on trg_feco_12 gave the same
+figures), flat timing fails as the top does, and the load bus budget breaks
+as well, since ``ld_valid``, driven afresh by the patch, is among the
+detoured nets.
 
 .. table:: Flat timing with the ECO levels
 
@@ -156,20 +163,50 @@ patch, is among the detoured nets.
 
 Clock insertion at ss_100C_1v60 is 6.076 ns (skew 1.399 ns) at the top's
 registers and 5.640 to 5.695 ns (skew 0.468 ns) in the partitions, against
-6.030 and 5.550 to 5.601 ns frozen. The scan shift run passes on the ECO
-netlists (``make REVISION=eco scan-shift``: 32 chains, 1,370 cycles), so the
-new registers shift in their chains, and the four-state run passes
-(``make REVISION=eco four-state``).
+6.030 and 5.550 to 5.601 ns frozen. The other checks of eco_checks_3
+(``make REVISION=eco`` with each check, as ``make signoff`` runs them)
+are listed below.
+
+.. table:: Project checks on corr_feco_9 and trg_feco_12m (eco_checks_3)
+
+   ================  ======  =====  ==========================================================
+   Check             Result  Time   Figures
+   ================  ======  =====  ==========================================================
+   flat              FAIL    236 s  as above
+   flat-bad          pass    61 s   fails on the net without parasitics, as it must
+   flat-budget-bad   pass    56 s   fails on the result budget set to 9.333 ns, as it must
+   measure           pass    20 s   static drop 0.905% (VPWR) and 0.888% (VGND): the top's
+                                    0.884% and 0.874% at the pins of the worst partition
+                                    with the partition's own 0.021% and 0.014%, against 3%;
+                                    203.20 mW
+   measure-bad       pass    19 s   fails on the bad workload log and on a partition drop of
+                                    3% (3.884% in all), as it must
+   scan-shift        pass    291 s  32 chains, 1,370 cycles, no mismatch
+   scan-shift-bad    pass    31 s   chain 2 of the bypassed copy gives 233 mismatches
+   four-state        pass    47 s   no X or Z at the outputs
+   four-state-bad    pass    41 s   2,375 checks find X or Z with ``rst_n`` unknown
+   ================  ======  =====  ==========================================================
+
+The measurement reports flat timing's failures as notes and does not judge
+them; the flat check does. The frozen design's static drop is 0.886% and
+0.870% (trg_signoff_10), so the revision adds 0.02 points.
 
 5 Not checked
 =============
 
-* The measurement (static drop of both levels together) and the bad
-  inputs of the checks were not run on the ECO levels.
 * ``make eco-partition`` from the patch with the final scripts was not run
   end to end. Passes 1 and 2 of its sizing stage are those of corr_feco_8,
   and passes 3 and 4 ran with the recipe's own commands.
+* ``make eco-top`` was not run end to end with the scripts of commit
+  ad0c9fb. Its patch session is that of trg_feco_12 (commits 8a28eec to
+  4e3c6aa, 6 threads, now the target's default), and its last session
+  (``eco/functional_eco_top_master.tcl``) was run on that layout by hand
+  with the target's own environment. The finish session's inputs did not
+  change.
 * The top's ECO route read the Liberty views of corr_feco_8, and its
   sign-off those of corr_feco_9, which differ only inside the partition.
-* ``signoff run --release`` was not run on either ECO level, and the
-  hand-off from the ECO databases was not written.
+* ``signoff run --release`` passes on the ECO partition
+  (corr_feco_release_1) and fails on the ECO top (trg_feco_release_1) with
+  the four classes of its sign-off.
+* The hand-off (``make handoff``) was written from corr_feco_9 and
+  trg_feco_12m, whose top is not signed off.

@@ -172,6 +172,20 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              the stand-in top's power
    eco_checks_2    project       -3.098     -38.449    +0.018     \-          \-         \-          \-      both ECO levels: flat fails with the
                    checks                                                                                    top, scan shift and four-state pass
+   trg_feco_13     top           +0.155     0.000      +0.008     \-          2,335 at   \-          \-      repair session, 55 nets over a
+                   envelope ECO                                               pass 9                         limit routed direct: stopped
+   trg_feco_14     top           +0.155     0.000      +0.008     \-          6,068 at   \-          \-      detours first, 53 nets routed
+                   envelope ECO                                               pass 2                         direct off met1: stopped
+   trg_feco_12m    sign-off      -3.098     -36        +0.010     GRT-0115    0          \-          \-      trg_feco_12 read back with the ECO
+                                                                                                             partition's LEF: macros pass,
+                                                                                                             SIGNOFF FAIL on the detours
+   corr_feco_      release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_9: SIGNOFF
+   release_1                                                                                                 PASS, 30 checks
+   trg_feco_      release       -3.098     -36        +0.010     GRT-0115    0          \-          \-      --release on trg_feco_12m: the
+   release_1                                                                                                 same four failures, nothing more
+   eco_checks_3    project       -3.098     -38.449    +0.018     \-          \-         \-          \-      on trg_feco_12m: flat fails as
+                   checks                                                                                    before, measure passes (drop
+                                                                                                             0.905% VPWR)
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement
@@ -211,5 +225,11 @@ those of eco_checks_2, the same checks on corr_feco_9 and trg_feco_12
 timing of trg_feco_8 to trg_feco_11 is that of the patched top before the
 route, on the signed extraction with estimates for the touched nets, and
 their DRC column gives the router's count where the run was stopped
-("Top envelope ECO", section 5). The envelope ECO's figures before and after, for both
-levels, are in "Envelope ECO record".
+("Top envelope ECO", section 5). The timing of trg_feco_13 and trg_feco_14
+is that of their repair session on estimates for the nets that it routes
+again, before their routes, which were stopped ("Top envelope ECO",
+section 6). trg_feco_12m is the layout of trg_feco_12 read back with the
+ECO partition's LEF (section 7 there), and eco_checks_3 runs the project's
+checks on it and corr_feco_9 ("Envelope ECO record", section 4). The
+envelope ECO's figures before and after, for both levels, are in "Envelope
+ECO record".

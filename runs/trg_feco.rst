@@ -598,26 +598,162 @@ swept ones, is 343. The top draws 203.20 mW on the workload at tt, against
 Hold is met at every corner (+0.010 ns at ff_n40C_1v95, +0.012 ns frozen),
 and the shift mode's setup is +7.556 ns at ss.
 
-6 Open
+6 Repair of the detours on the routed patch
+===========================================
+
+6.1 Repair session
+------------------
+
+``eco/functional_eco_top_sizing.tcl`` (commit ad0c9fb, ``ECO_TOP_SIZING=1``)
+runs after the patch session on its routed database (``eco_1_route.odb`` of
+trg_feco_12, copied). The routed patch is extracted in a session of its
+own, and the repair session then takes two kinds of signal net: those whose
+routed wire exceeds 0.6 fF for each um of pin box plus 30 fF (frozen nets
+of 400 um and more have 0.35 to 0.45), and those that still break a slew or
+capacitance limit once the first kind has Steiner estimates. The taken nets
+lose their extraction for estimates, are repaired one at a time as the
+patch session repairs the touched nets, and are routed again on a global
+route without capacity, which runs direct, as in the partition's last
+sizing passes. A clock leaf over 0.245 ns at ss_100C_1v60 gets a second
+driver of its own cell for the sinks near its farthest one. Everything else
+keeps its wires.
+
+On the routed patch of trg_feco_12, the stage took the figures below before
+any route. The clock leaf of ``u_ctrl.loader_config_reg`` was split: its
+far sink went to a second clkbuf_16, and its pin's slew went from 0.397 ns
+to 0.122 ns at ss on estimates.
+
+.. table:: Repair session on the routed patch of trg_feco_12 (ss_100C_1v60 unless stated)
+
+   ====================  ==========  ================  ==========
+   Figure                Routed      Nets estimated    Repaired
+   ====================  ==========  ================  ==========
+   Slew pins over        279         0                 0
+   Capacitance pins      10          0                 0
+   Clock pin slew        0.397 ns    0.397 ns          0.230 ns
+   Setup WNS             -3.099 ns   -0.371 ns         +0.155 ns
+   Setup TNS             -87.716 ns  -4.024 ns         0
+   Hold WNS, ff          +0.008 ns   +0.008 ns         +0.008 ns
+   ====================  ==========  ================  ==========
+
+The repair resized one cell and added one buffer, and 3 cells were new,
+resized or moved. The direct routes decide the result, and neither
+converged:
+
+.. table:: Detailed routes of the direct routes (violations after each pass)
+
+   ===========  ========================================  ====  ======  ======  ======  ======  ==========
+   Run          Nets taken, layers of the direct route    Thr.  Pass 0  Pass 1  Pass 3  Pass 9  Stopped
+   ===========  ========================================  ====  ======  ======  ======  ======  ==========
+   trg_feco_13  every net over a limit (55), met1-met5    12    9,194   5,651   4,475   2,335   in pass 10
+   trg_feco_14  detours, then what still breaks a limit   10    9,231   6,604   \-      \-      in pass 3
+                (53), met2-met5
+   ===========  ========================================  ====  ======  ======  ======  ======  ==========
+
+trg_feco_13 routed 61 nets after the repair. Its first pass ended with 9,194
+violations, 2,800 of them shorts on met1, 2,366 on met3 and 1,941 on met2,
+against 4,865 for the 318 nets of trg_feco_12 on the incremental route's
+guides; by pass 9 it was at 2,335 against 440, its passes took over five
+minutes each, and it was stopped in pass 10. trg_feco_14 took the detours
+first and then only the nets that still broke a limit, and kept the direct
+routes off met1, which holds the cells' pins. It took 53 nets, since most
+short nets over a limit also had detoured wire, and its met1 shorts went to
+the other layers: 9,231 violations after pass 0 (3,757 shorts on met3,
+2,587 on met2) and 6,068 after pass 2, behind trg_feco_13 at each pass. It
+was stopped in pass 3.
+
+A first try of trg_feco_13 extracted the routed patch in the repair session
+itself, and its detailed route stopped in pass 0 with DRT-1010 (a
+non-orthogonal wire) on 74 nets that the stage had not touched: the
+extractor orders the wires of every net. The extraction now runs in a
+session of its own.
+
+6.2 Cause
+---------
+
+The nets that the incremental global route sends round cross the spine
+under the partitions or the channel between the SRAM columns, where the
+frozen wires leave no room on any layer. The guides of the nine worst nets
+in the database of trg_feco_12 reach the die's north edge (y = 2,407 um):
+they leave the spine, run up the empty strip west of ``u_corr0`` or the
+10 um channels between the partitions, cross above the partitions and come
+back down. ``net25759`` (buf_4, 204 um of pins) has 2,409 um of met2 and a
+route box from x = 171 um to 848 um and y = 1,018 um to 2,397 um in
+``6_final.def``. The loader's nets into the SRAM channel
+(``u_ctrl.loader_allow``, the wire buffers after them) stay below
+y = 1,140 um and come back at 2.3 to 2.7 times their pin box. The global
+route is right about the capacity of the spine: routed direct, the same
+nets start with about twice the violations of their detoured guides, and
+the earlier direct ways through met4 and met5 alone fared worse (section
+5.2). The detours cannot be
+repaired by drivers either: ``net24760`` and ``net25752``, driven by
+buf_12 and buf_16 at 0.57 to 0.68 ns of slew, reach 3.1 to 3.3 ns at their
+far loads on 700 fF of wire, so the wire's resistance sets their slew.
+What would close the top is a patch that adds less wire across the spine
+and the channel, which this stage does not change. The repair session is
+kept in ``eco/eco_top.mk`` behind ``ECO_TOP_SIZING=1`` as the record of
+these two runs; by default the finish session takes the patch session's
+route, which make rebuilds as trg_feco_12.
+
+7 Partition master
+==================
+
+The top database keeps the partition master of the frozen top, read from
+the frozen partition's LEF, so the sign-off of trg_feco_12 failed its
+macro check on the obstructions of seven layers, though the pins are the
+same. A master read from a LEF cannot take new obstructions in place, so a
+last session (``eco/functional_eco_top_master.tcl``) reads the finished
+layout back from its DEF with the SRAM's and the ECO partition's LEFs and
+writes ``6_final.odb``. It checks that the four instances are there.
+trg_feco_12m is the layout of trg_feco_12 read back this way, with the GDS
+unchanged, since it is streamed from the same DEF; before the sign-off,
+``signoff run --only macros,frozen,grid,placement`` passed all four checks
+on it.
+
+``signoff run build/pastor_trg_eco/pastor_trg_eco.toml -j 4 --record`` on
+trg_feco_12m (commit ad0c9fb) gave SIGNOFF FAIL with 27 checks passed:
+macros now passes (11 of 11), and levels finds the ECO partition's own
+passing run. The four failing checks are those of the detours, with the
+figures of trg_feco_12:
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 118 s
+    FAIL  electrical   7 of 19 items passed, 564 s
+    FAIL  slack        41 of 42 items passed, 565 s
+            fail setup/func/ss_100C_1v60: -3.0979 ns (at least 0), u_ctrl.sram_word[0]_reg/Q to u_ctrl.u_loader.beat_sum_q[10]_reg/D; 23 of 8002 endpoints miss, by 36 ns in all
+    FAIL  clocks       14 of 16 items passed, 691 s
+    PASS  macros       11 of 11 items passed, 518 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL pastor_trg_eco (not signed off): 27 passed; failed: antenna, slack, clocks, electrical; not applicable: rebuilt, faults, record
+
+``signoff run ... --release -j 4`` on the same layout, with a folder of its
+own (trg_feco_release_1), gave the same four failures and nothing more: at
+the release bars the top's own bench passes its 16 runs and the mutant
+bars, and the record check passes against the figures just recorded
+(28 passed). The ECO top is not signed off. No pending row was written
+for its misses, so the verdict stays FAIL.
+
+8 Open
 ======
 
-No ECO top is signed off. The open items, in the order in which they
-block, are these:
+No ECO top is signed off. Its best routed database is trg_feco_12m. The
+open items are these:
 
-* The detours of the touched nets. The global route's guides route clean
-  in about two hours, and they break setup (-3.098 ns at ss_100C_1v60),
-  slew (279 pins), capacitance (10 pins), clock slew at tt (248 ps at
-  ``u_ctrl.loader_config_reg/CLK``) and five antenna ratios. The direct ways
-  tried (section 5.2) were stopped short of convergence. Two ways
-  remain: a sizing stage on the routed parasitics of the kind that closed
-  the partition (buffers beside the drivers and a direct global route for
-  the nets over the limit, a few at a time), or buffers on the global-route
-  parasitics ahead of the detailed route.
-* The partition master in the top database must take the ECO partition's
-  LEF, whose obstructions differ from the frozen one's.
+* The detours of the touched nets, open after three kinds of attempt: pin
+  boxes as guides in the patch session (trg_feco_8 to trg_feco_10), a
+  global route without capacity for every touched net (trg_feco_11), and
+  a repair session on the routed patch that routes the detoured nets direct
+  (trg_feco_13, trg_feco_14). Each was stopped with thousands of violations
+  left. The best figures are those of trg_feco_12m: setup -3.098 ns at
+  ss_100C_1v60, 279 slew pins, 10 capacitance pins, clock slew 248 ps at tt
+  and five antenna ratios. Buffers on the global route's parasitics ahead
+  of the detailed route were not tried: they would meet the slew limit on
+  the detoured wires, but not the setup time that the wire adds (section
+  6.2). The cause is the wire that the patch adds across the spine and the
+  channel between the SRAM columns.
 * The new register ``u_ctrl.loader_config_reg`` stands at three misses:
   its output net (722 fF after the reroute), its clock pin (248 ps at tt)
   and its scan input, which hangs on a window net into ``u_corr1`` because
   each of its twelve nearest scan flops has its scan input on such a net.
-* Flat timing with the four ECO partitions and the ECO top, the hand-off
-  and release 1.0 wait for a signed ECO top.
+* Release 1.0 waits for a signed ECO top.

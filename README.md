@@ -83,10 +83,12 @@ modes at ss_100C_1v60 and ff_n40C_1v95. What is open:
 - the cell counts, which exceed the estimates at both levels.
 
 The table below gives the targets of the envelope ECO against the sign-off
-of each ECO level: the partition's corr_feco_9 (commit eab3277, SIGNOFF PASS)
-and the top's trg_feco_12 (commit 4e3c6aa, SIGNOFF FAIL).
+of each ECO level: the partition's corr_feco_9 (commit eab3277, SIGNOFF PASS,
+and `--release` in corr_feco_release_1) and the top's best routed database,
+trg_feco_12m (SIGNOFF FAIL): the layout of trg_feco_12 (commits 8a28eec to
+4e3c6aa) read back with the ECO partition's LEF at commit ad0c9fb.
 
-| Target | Requirement | Partition, corr_feco_9 | Top, trg_feco_12 |
+| Target | Requirement | Partition, corr_feco_9 | Top, trg_feco_12m |
 |---|---|---|---|
 | Instances changed | under 1,000 | 589 | 255 |
 | Outline and pins | unchanged | unchanged | unchanged |
@@ -97,6 +99,9 @@ and the top's trg_feco_12 (commit 4e3c6aa, SIGNOFF FAIL).
 | Antenna, DRC, LVS | none | 0, 0, clean | 5 antenna nets, 0 DRC, LVS clean |
 | Bench, gatesim, coverage, mutants | pass | pass | pass |
 | Power | | 29.17 mW (own bench, tt) | 203.20 mW (workload, tt; frozen 200.60 mW) |
+| Static drop, both levels | 3% per rail | 0.021% inside the partition | 0.905% (VPWR), 0.888% (VGND) at the partition pins (eco_checks_3) |
+| Partition LEF and the top's master | the same | | the same (macros passes) |
+| Flat timing, four instances | clean | | setup -3.098 ns at ss, hold +0.018 ns at ff; load bus budget broken at `ld_valid` (eco_checks_3) |
 
 The envelope revision (ENV_ALLOW) is specified in "Pastor-TRG envelope
 revision" and kept as a patch in `eco/`, with its model, cases and benches
@@ -117,23 +122,28 @@ patched and frozen netlists with the SRAMs and partitions as black boxes,
 copies the changed cones into the signed top of trg_eco_9, and copies the
 cones of `hrdata[20:16]`, which random patterns cannot tell apart, gate by
 gate. New cells take free sites only, and the touched nets are routed
-incrementally. In trg_feco_12 (commits 8a28eec to 4e3c6aa,
-on the views of corr_feco_8) the route of 318 nets reached 0 violations and
-its diode round 0, with 255 instances changed, and the sign-off
-of `signoff/pastor_trg_eco.toml` passes equiv, rtl, bench (test=cases
-included), coverage, mutants, gatesim, frozen, crossings, LVS and IR. It
-fails on the detours that the incremental global route gives the touched
-nets around the full spine: setup -3.098 ns at ss_100C_1v60 (23 endpoints),
-279 slew pins, 10 capacitance pins, clock slew 248 ps at tt and 5 antenna
-nets, and on the partition master in the database, which keeps the frozen
-LEF's obstructions (run record "Top envelope ECO", sections 5 and 6). Four
-ways of routing those nets direct (pin boxes as guides, or a global route
-without capacity) were stopped short of convergence. There is no signed
-ECO top, so the hand-off from the ECO databases and release 1.0 have not
-been done. Flat timing with both ECO levels (`make REVISION=eco flat`) fails
-as the top does (setup -3.098 ns at ss, TNS -38.449 ns, hold +0.018 ns at
-ff) and breaks the load bus budget at `ld_valid`; the scan shift and
-four-state runs pass on the ECO netlists.
+incrementally; a last session reads the finished layout back with the ECO
+partition's LEF. In trg_feco_12 the route of 318 nets reached 0 violations
+and its diode round 0, with 255 instances changed, and trg_feco_12m (that
+layout read back) passes 27 checks of `signoff/pastor_trg_eco.toml`, among
+them equiv, rtl, bench (test=cases included), coverage, mutants, gatesim,
+frozen, macros, crossings, DRC, LVS and IR. It fails on the detours that the
+incremental global route gives the touched nets: setup -3.098 ns at
+ss_100C_1v60 (23 endpoints), 279 slew pins, 10 capacitance pins, clock slew
+248 ps at tt and 5 antenna nets. The guides of the worst nets leave the full
+spine under the partitions, run up the empty strip and channels beside the
+partitions to the die's north edge and come back (run record "Top envelope
+ECO", sections 5 to 8). Three kinds of attempt to route them direct were
+stopped short of convergence, each with thousands of router violations
+left: pin boxes as guides and a global route without capacity in the patch
+session (trg_feco_8 to trg_feco_11), and a repair session on the routed
+patch (`ECO_TOP_SIZING=1`, trg_feco_13 and trg_feco_14), which repaired the
+detoured nets on estimates to +0.155 ns but whose direct routes started from
+about 9,200 violations. The ECO top is therefore not signed off, and the
+hand-off was written from trg_feco_12m. Flat timing with both ECO levels
+(`make REVISION=eco flat`) fails as the top does and breaks the load bus
+budget at `ld_valid`; the measurement, scan shift and four-state runs pass on
+the ECO levels, and each bad input fails as it must (eco_checks_3).
 
 The ECO record ("Envelope ECO record" in `runs/`) gives what changed at
 each level, the instance counts and the figures before and after.
@@ -143,10 +153,11 @@ each level, the instance counts and the figures before and after.
 Release 1.0 is not named. Its bar is a clean-checkout `make signoff` with
 SIGNOFF PASS on every configuration, frozen and ECO, and `signoff run
 --release` on each. The frozen levels pass `--release` (corr_signoff_5,
-trg_release_1), and the ECO partition passes its sign-off (corr_feco_9), but
-the ECO top does not pass its sign-off (trg_feco_12), `--release` was not
-run on the ECO levels, and no clean-checkout `make signoff` has run since
-commit 4a260c3.
+trg_release_1) and so does the ECO partition (corr_feco_release_1), but the
+ECO top fails its sign-off and `--release` (trg_feco_12m,
+trg_feco_release_1) on the detours above, and no clean-checkout `make
+signoff` has run since commit 4a260c3; it rebuilds every level and takes
+over ten hours.
 
 ## Layout of the repository
 
