@@ -493,10 +493,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The direct routes keep off met1, which holds the cells' pins: in the first
-# pass of trg_feco_13, which routed them from met1, 2,800 of the 9,194
-# violations were shorts on met1.
-set_routing_layers -signal met2-$max_layer -clock met3-$max_layer
+# The direct routes may use met1. trg_feco_14 kept them off it, and its
+# shorts moved to met2 and met3: 6,068 violations after pass 2 against the
+# 5,432 of trg_feco_13, which routed from met1.
 global_route -allow_congestion -infinite_cap -congestion_report_file $out_dir/$target.congestion.rpt
 
 set unrouted 0

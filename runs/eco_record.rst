@@ -208,5 +208,22 @@ them; the flat check does. The frozen design's static drop is 0.886% and
 * ``signoff run --release`` passes on the ECO partition
   (corr_feco_release_1) and fails on the ECO top (trg_feco_release_1) with
   the four classes of its sign-off.
-* The hand-off (``make handoff``) was written from corr_feco_9 and
-  trg_feco_12m, whose top is not signed off.
+* The hand-off (section 6) holds a top that is not signed off.
+
+6 Hand-off
+==========
+
+``make handoff`` at commit 14567db gathered the hand-off of the revision
+into ``build/handoff/`` (334 MB, 58 files with ``SOURCES`` and
+``MANIFEST``) from corr_feco_9, trg_feco_12m, their sign-off folders and the
+flat run of eco_checks_3. Its input checks passed: every input was there,
+the flat reports were made on both ECO sign-off layouts, and each sign-off
+report names the SHA-256 of the database handed off. The top in it is not
+signed off. The hand-off itself is a build product and is not committed;
+three of its SHA-256 sums are listed below.
+
+::
+
+    9e9679d2b905f2695cb164630627acd2e8f3fa77901cb7c2e7c21f16d10ea18f  ./pastor_trg/pastor_trg.gds
+    806a16589fe813c1c4c59d45ac8232807a7ea905c02d87e5f831d3dab91fb195  ./pastor_trg/pastor_trg.v
+    e6bae739e398f5dfdb00b18f40d5ef910ec7dd3d6b58efffc97f6f94dd3714ed  ./pastor_corr/pastor_corr.lef
