@@ -18,7 +18,7 @@ ECO_TOP_SIZING   ?= 0
 
 # The finish session takes the patch session's route, or with
 # ECO_TOP_SIZING=1 that of the repair session, whose direct routes did not
-# converge (trg_feco_13, trg_feco_14)
+# converge (trg_feco_13 to trg_feco_15)
 ECO_TOP_ROUTED := $(if $(filter 1,$(ECO_TOP_SIZING)),eco_2_sizing,eco_1_route)
 
 ECO_CORR_LEF  := $(ECO_CORR_VIEWS)/pastor_corr.lef

@@ -176,6 +176,8 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    envelope ECO                                               pass 9                         limit routed direct: stopped
    trg_feco_14     top           +0.155     0.000      +0.008     \-          6,068 at   \-          \-      detours first, 53 nets routed
                    envelope ECO                                               pass 2                         direct off met1: stopped
+   trg_feco_15     top           +0.155     0.000      +0.008     \-          2,217 at   \-          \-      selection of trg_feco_14 from met1,
+                   envelope ECO                                               pass 10                        53 nets: stopped in pass 11
    trg_feco_12m    sign-off      -3.098     -36        +0.010     GRT-0115    0          \-          \-      trg_feco_12 read back with the ECO
                                                                                                              partition's LEF: macros pass,
                                                                                                              SIGNOFF FAIL on the detours
@@ -225,7 +227,7 @@ those of eco_checks_2, the same checks on corr_feco_9 and trg_feco_12
 timing of trg_feco_8 to trg_feco_11 is that of the patched top before the
 route, on the signed extraction with estimates for the touched nets, and
 their DRC column gives the router's count where the run was stopped
-("Top envelope ECO", section 5). The timing of trg_feco_13 and trg_feco_14
+("Top envelope ECO", section 5). The timing of trg_feco_13 to trg_feco_15
 is that of their repair session on estimates for the nets that it routes
 again, before their routes, which were stopped ("Top envelope ECO",
 section 6). trg_feco_12m is the layout of trg_feco_12 read back with the

@@ -604,7 +604,7 @@ and the shift mode's setup is +7.556 ns at ss.
 6.1 Repair session
 ------------------
 
-``eco/functional_eco_top_sizing.tcl`` (commit ad0c9fb, ``ECO_TOP_SIZING=1``)
+``eco/functional_eco_top_sizing.tcl`` (commits ad0c9fb and 4853b80, ``ECO_TOP_SIZING=1``)
 runs after the patch session on its routed database (``eco_1_route.odb`` of
 trg_feco_12, copied). The routed patch is extracted in a session of its
 own, and the repair session then takes two kinds of signal net: those whose
@@ -648,6 +648,7 @@ converged:
    trg_feco_13  every net over a limit (55), met1-met5    12    9,194   5,651   4,475   2,335   in pass 10
    trg_feco_14  detours, then what still breaks a limit   10    9,231   6,604   \-      \-      in pass 3
                 (53), met2-met5
+   trg_feco_15  as trg_feco_14, met1-met5                 12    9,155   5,701   4,369   2,842   in pass 11
    ===========  ========================================  ====  ======  ======  ======  ======  ==========
 
 trg_feco_13 routed 61 nets after the repair. Its first pass ended with 9,194
@@ -660,7 +661,13 @@ routes off met1, which holds the cells' pins. It took 53 nets, since most
 short nets over a limit also had detoured wire, and its met1 shorts went to
 the other layers: 9,231 violations after pass 0 (3,757 shorts on met3,
 2,587 on met2) and 6,068 after pass 2, behind trg_feco_13 at each pass. It
-was stopped in pass 3.
+was stopped in pass 3. trg_feco_15 (commit 4853b80) kept the selection of
+trg_feco_14 and routed from met1 again, with up to 50 passes. It tracked
+trg_feco_13 to pass 5 (3,623) and then fell behind: 2,842 after pass 9 and
+2,217 after pass 10, with passes of four to nine minutes and the eleventh
+still running after fifteen. At that rate the route could not have ended,
+with its diode rounds, finish and sign-off, within the time left, and it
+was stopped in pass 11.
 
 A first try of trg_feco_13 extracted the routed patch in the repair session
 itself, and its detailed route stopped in pass 0 with DRT-1010 (a
@@ -692,7 +699,7 @@ far loads on 700 fF of wire, so the wire's resistance sets their slew.
 What would close the top is a patch that adds less wire across the spine
 and the channel, which this stage does not change. The repair session is
 kept in ``eco/eco_top.mk`` behind ``ECO_TOP_SIZING=1`` as the record of
-these two runs; by default the finish session takes the patch session's
+these three runs; by default the finish session takes the patch session's
 route, which make rebuilds as trg_feco_12.
 
 7 Partition master
@@ -744,8 +751,8 @@ open items are these:
   boxes as guides in the patch session (trg_feco_8 to trg_feco_10), a
   global route without capacity for every touched net (trg_feco_11), and
   a repair session on the routed patch that routes the detoured nets direct
-  (trg_feco_13, trg_feco_14). Each was stopped with thousands of violations
-  left. The best figures are those of trg_feco_12m: setup -3.098 ns at
+  (trg_feco_13 to trg_feco_15). Each was stopped with over a thousand
+  violations left. The best figures are those of trg_feco_12m: setup -3.098 ns at
   ss_100C_1v60, 279 slew pins, 10 capacitance pins, clock slew 248 ps at tt
   and five antenna ratios. Buffers on the global route's parasitics ahead
   of the detailed route were not tried: they would meet the slew limit on

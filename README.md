@@ -134,10 +134,10 @@ ss_100C_1v60 (23 endpoints), 279 slew pins, 10 capacitance pins, clock slew
 spine under the partitions, run up the empty strip and channels beside the
 partitions to the die's north edge and come back (run record "Top envelope
 ECO", sections 5 to 8). Three kinds of attempt to route them direct were
-stopped short of convergence, each with thousands of router violations
+stopped short of convergence, each with over a thousand router violations
 left: pin boxes as guides and a global route without capacity in the patch
 session (trg_feco_8 to trg_feco_11), and a repair session on the routed
-patch (`ECO_TOP_SIZING=1`, trg_feco_13 and trg_feco_14), which repaired the
+patch (`ECO_TOP_SIZING=1`, trg_feco_13 to trg_feco_15), which repaired the
 detoured nets on estimates to +0.155 ns but whose direct routes started from
 about 9,200 violations. The ECO top is therefore not signed off, and the
 hand-off was written from trg_feco_12m. Flat timing with both ECO levels
