@@ -251,8 +251,11 @@ the frozen design are listed below (trg_signoff_10 with corr_signoff_5).
 
 The flat run still fails on the result budget of section 6. The revised
 partition alone has setup +0.611 ns and hold +0.032 ns in its sign-off run
-(corr_feco_9). Flat timing of the revision needs its top and has not been
-run. The reports in ``flat/`` of the hand-off are those of the revision.
+(corr_feco_9). Flat timing of the revision, with the revised top of
+trg_feco_12m (eco_checks_3), fails: setup -3.098 ns at ss_100C_1v60 in func
+(TNS -38.449 ns), hold +0.018 ns at ff_n40C_1v95, shift met, and the load
+bus budget broken at ``ld_valid`` besides the result budget. The reports in
+``flat/`` of the hand-off are those of the revision.
 
 The six SRAMs have a typical view only, derated by 10% early and late at
 every corner. Every figure of a path that starts or ends at an SRAM, and
