@@ -197,12 +197,13 @@ them; the flat check does. The frozen design's static drop is 0.886% and
 * ``make eco-partition`` from the patch with the final scripts was not run
   end to end. Passes 1 and 2 of its sizing stage are those of corr_feco_8,
   and passes 3 and 4 ran with the recipe's own commands.
-* ``make eco-top`` was not run end to end with the scripts of commit
-  ad0c9fb. Its patch session is that of trg_feco_12 (commits 8a28eec to
-  4e3c6aa, 6 threads, now the target's default), and its last session
-  (``eco/functional_eco_top_master.tcl``) was run on that layout by hand
-  with the target's own environment. The finish session's inputs did not
-  change.
+* ``make eco-top`` ran end to end to ``6_final.odb`` at commit 8fcb606
+  (trg_feco_16, "Top envelope ECO", section 7.1): setup -2.831 ns at ss on
+  the flow's extraction, 230 slew pins, 4 antenna nets, against -3.099 ns,
+  266 and 5 for trg_feco_12. It was not streamed or signed off, and the
+  signed figures above are those of trg_feco_12m, whose patch session ran
+  with the scripts of commits 8a28eec to 4e3c6aa and whose last session was
+  run by hand with the target's environment.
 * The top's ECO route read the Liberty views of corr_feco_8, and its
   sign-off those of corr_feco_9, which differ only inside the partition.
 * ``signoff run --release`` passes on the ECO partition

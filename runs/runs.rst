@@ -178,6 +178,9 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    envelope ECO                                               pass 2                         direct off met1: stopped
    trg_feco_15     top           +0.155     0.000      +0.008     \-          2,217 at   \-          \-      selection of trg_feco_14 from met1,
                    envelope ECO                                               pass 10                        53 nets: stopped in pass 11
+   trg_feco_16     top           -2.831     \-         +0.013     GRT-0115    0          \-          \-      make of the ECO top end to end on
+                   envelope ECO                                                                              corr_feco_9's views: same misses,
+                                                                                                             not signed off
    trg_feco_12m    sign-off      -3.098     -36        +0.010     GRT-0115    0          \-          \-      trg_feco_12 read back with the ECO
                                                                                                              partition's LEF: macros pass,
                                                                                                              SIGNOFF FAIL on the detours
@@ -231,7 +234,8 @@ their DRC column gives the router's count where the run was stopped
 is that of their repair session on estimates for the nets that it routes
 again, before their routes, which were stopped ("Top envelope ECO",
 section 6). trg_feco_12m is the layout of trg_feco_12 read back with the
-ECO partition's LEF (section 7 there), and eco_checks_3 runs the project's
+ECO partition's LEF (section 7 there), and trg_feco_16 gives the flow's
+extracted timing of the make rebuild (section 7.1 there), and eco_checks_3 runs the project's
 checks on it and corr_feco_9 ("Envelope ECO record", section 4). The
 envelope ECO's figures before and after, for both levels, are in "Envelope
 ECO record".

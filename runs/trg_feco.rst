@@ -741,6 +741,35 @@ bars, and the record check passes against the figures just recorded
 (28 passed). The ECO top is not signed off. No pending row was written
 for its misses, so the verdict stays FAIL.
 
+7.1 Rebuild by make
+-------------------
+
+trg_feco_16 is ``make DESIGN=pastor_trg`` of the ECO top's ``6_final.odb``
+end to end from the revised synthesis, at commit 8fcb606 in a folder of its
+own (``ECO_TOP_OUT``), on 6 threads and the views of corr_feco_9, with the
+partition's ECO outputs and the patched sources marked old (``-o``) so that
+make did not run the partition's chain again. It took 2 h 15 min: the
+route of 317 nets went from 4,442 violations to 0 at pass 28, and the diode
+round from 2,263 to 0. Its figures differ slightly from trg_feco_12, which
+read the views of corr_feco_8, and keep the same misses. The flow's report
+(its own extraction) gives:
+
+::
+
+    functional ECO, repaired: slew_violations 17 cap_violations 0 setup_slow_ns 0.070 setup_tns_ns 0.000 hold_slow_ns 0.247 setup_fast_ns 3.114 hold_fast_ns 0.013 hold_tns_ns 0.000
+    cells_changed         334
+    route_violations        0
+    antenna_nets            4
+    setup_slow_ns      -2.831
+    hold_fast_ns        0.013
+    slew_violations       230
+    cap_violations         10
+    functional ECO master: 262039 instances and 53029 nets read back, four of pastor_corr on the ECO partition's LEF
+
+So the committed target rebuilds a top of the same kind, but not the
+database of trg_feco_12m bit for bit. trg_feco_16 was not streamed or signed
+off, for lack of time, and the hand-off stays on trg_feco_12m.
+
 8 Open
 ======
 

@@ -140,7 +140,10 @@ session (trg_feco_8 to trg_feco_11), and a repair session on the routed
 patch (`ECO_TOP_SIZING=1`, trg_feco_13 to trg_feco_15), which repaired the
 detoured nets on estimates to +0.155 ns but whose direct routes started from
 about 9,200 violations. The ECO top is therefore not signed off, and the
-hand-off was written from trg_feco_12m. Flat timing with both ECO levels
+hand-off was written from trg_feco_12m. `make` of the ECO top end to end at
+commit 8fcb606 (trg_feco_16, on the views of corr_feco_9) routed clean with
+the same misses (setup -2.831 ns at ss on the flow's extraction, 230 slew
+pins); it was not signed off. Flat timing with both ECO levels
 (`make REVISION=eco flat`) fails as the top does and breaks the load bus
 budget at `ld_valid`; the measurement, scan shift and four-state runs pass on
 the ECO levels, and each bad input fails as it must (eco_checks_3).
