@@ -468,7 +468,7 @@ handoff-frozen:
 # fails unless every level says SIGNOFF PASS and every script passes.
 SUMMARY := build/signoff/summary.txt
 
-PROJECT_CHECKS := flat flat-bad flat-budget-bad measure measure-bad scan-shift scan-shift-bad \
+PROJECT_CHECKS := flat flat-bad flat-budget-bad flat-slack-bad measure measure-bad scan-shift scan-shift-bad \
   four-state four-state-bad
 CHECK_SETTINGS_frozen := REVISION=frozen SIM_STAGE=6_final EXPORT_STAGE=6_final FLAT_SOURCE=signoff
 CHECK_SETTINGS_eco     = REVISION=eco CHECK_CORR_DIR=$(ECO_PART_OUT) CHECK_TOP_DIR=$(ECO_TOP_OUT) \

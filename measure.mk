@@ -2,7 +2,7 @@
 # measure.mk    Flat timing and own measurements of both levels
 # ==============================================================================
 
-.PHONY: flat flat-bad flat-budget-bad measure measure-bad budget-probe
+.PHONY: flat flat-bad flat-budget-bad flat-slack-bad measure measure-bad budget-probe
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -205,6 +205,38 @@ flat-budget-bad:
 	else \
 	  grep -E 'FAIL|Error' $(FLAT_BUDGET_BAD)/sta.log; \
 	  echo "flat_timing.tcl failed, but not on the broken result budget"; exit 1; \
+	fi
+
+# One session must fail on slack alone. A copy of the top's level SDC raises
+# the setup uncertainty of hclk by one hclk period, so that every path into
+# an hclk register misses setup. No partition port group is timed on hclk,
+# so the budget table must equal that of the flat run's own session.
+FLAT_SLACK_BAD ?= $(FLAT_OUT)/slack-bad
+
+flat-slack-bad:
+	rm -rf $(FLAT_SLACK_BAD)
+	@mkdir -p $(FLAT_SLACK_BAD)/session
+	@test -s $(FLAT_RUN)/func_ss_100C_1v60/budgets.rpt \
+	  || { echo "$(FLAT_RUN)/func_ss_100C_1v60/budgets.rpt is missing: run make flat first"; exit 1; }
+	sed -E '/^set_clock_uncertainty -setup 0\.40 \[get_clocks \{clk hclk\}\]$$/a set_clock_uncertainty -setup 20.40 [get_clocks hclk]' \
+	  constraints/pastor_trg.sdc > $(FLAT_SLACK_BAD)/pastor_trg.sdc
+	@grep -q '^set_clock_uncertainty -setup 20\.40 \[get_clocks hclk\]$$' $(FLAT_SLACK_BAD)/pastor_trg.sdc
+	@corner=ss_100C_1v60; side=slow; \
+	if FLAT_MODE=func FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORTS=$(FLAT_SLACK_BAD)/session \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CORR_NETLIST=$(FLAT_CORR_NETLIST) \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CORR_SPEF=$(FLAT_CORR_SPEF) \
+	    FLAT_LEVEL_SDC=$(FLAT_SLACK_BAD)/pastor_trg.sdc \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_SLACK_BAD)/sta.log 2>&1; then \
+	  echo "flat_timing.tcl passed with hclk setup uncertainty of 20.40 ns"; exit 1; \
+	elif ! cmp -s $(FLAT_RUN)/func_ss_100C_1v60/budgets.rpt $(FLAT_SLACK_BAD)/session/budgets.rpt; then \
+	  grep -E 'FAIL|Error' $(FLAT_SLACK_BAD)/sta.log; \
+	  echo "the budget table differs from that of $(FLAT_RUN)/func_ss_100C_1v60"; exit 1; \
+	elif grep -E '^FAIL +setup WNS -[0-9.]+ ns, .* worst at ' $(FLAT_SLACK_BAD)/sta.log; then \
+	  echo "flat_timing.tcl failed on setup slack with the budgets intact, as it must"; \
+	else \
+	  grep -E 'FAIL|Error' $(FLAT_SLACK_BAD)/sta.log; \
+	  echo "flat_timing.tcl failed, but not on setup slack"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

@@ -449,11 +449,15 @@ A session fails, and so does the target, when an input is missing or empty,
 a SPEF names the other level, an instance is not bound to the partition
 netlist, a cell with pins has no Liberty view, a clock does not have the
 period of its mode, a report holds no path, a register has no clock, or a
-clock group has no register. It also fails when a driver with loads lacks
+clock group has no register. It fails when the worst setup or hold slack,
+recovery and removal included, is below 0, and its FAIL line names the
+worst endpoint. It also fails when a driver with loads lacks
 parasitics or leaves a load out of its network. Drivers without loads,
 constant drivers and, with ideal clocks, clock nets are counted apart.
 ``make flat-bad`` cuts one internal net from the partition SPEF and expects
-the run to fail on it.
+the run to fail on it. ``make flat-slack-bad`` raises the setup uncertainty
+of ``hclk`` by one period in a copy of ``pastor_trg.sdc`` and expects the
+run to fail on setup slack with the same budget table as the flat run.
 
 Each session also checks the partition port budgets of section 4. The shares
 are read from the budget table of ``constraints/pastor_corr.sdc`` (or of

@@ -31,11 +31,15 @@ if {$clocks ni {propagated ideal}} {
   error "FLAT_CLOCKS is $clocks, not propagated or ideal"
 }
 
-# FLAT_BUDGET_SDC stands in for the partition's level SDC when the budget
-# check is tried on a broken copy.
+# FLAT_BUDGET_SDC stands in for the partition's level SDC, and FLAT_LEVEL_SDC
+# for the top's, when a check is tried on a broken copy.
 set budget_sdc constraints/pastor_corr.sdc
 if {[info exists ::env(FLAT_BUDGET_SDC)]} {
   set budget_sdc $::env(FLAT_BUDGET_SDC)
+}
+set level_sdc constraints/pastor_trg.sdc
+if {[info exists ::env(FLAT_LEVEL_SDC)]} {
+  set level_sdc $::env(FLAT_LEVEL_SDC)
 }
 
 set inputs [dict create \
@@ -46,7 +50,7 @@ set inputs [dict create \
   top_spef     $::env(FLAT_TOP_SPEF) \
   corr_spef    $::env(FLAT_CORR_SPEF) \
   mode_sdc     constraints/pastor_trg_$mode.sdc \
-  level_sdc    constraints/pastor_trg.sdc \
+  level_sdc    $level_sdc \
   budget_sdc   $budget_sdc]
 set absent {}
 dict for {name file} $inputs {
@@ -246,7 +250,8 @@ if {$drivers == 0} {
 # Setup and hold
 # ------------------------------------------------------------------------------
 
-# Recovery and gating checks count with setup, removal with hold.
+# Recovery and gating checks count with setup, removal with hold. Any
+# negative slack fails the session.
 set figures {}
 foreach {side check} {max setup min hold} {
   set file $report_dir/$check.rpt
@@ -255,14 +260,24 @@ foreach {side check} {max setup min hold} {
   if {[catch {exec grep -c {slack (} $file} paths] || $paths == 0} {
     fail "$file holds no path"
   }
-  set worst [sta::worst_slack -$side]
+  set worst      [sta::worst_slack -$side]
+  set total      [sta::total_negative_slack -$side]
+  set violations [sta::endpoint_violation_count $side]
   if {abs($worst) > 1e6} {
     fail "no $check check is timed"
   }
+
+  # The next search frees the path, so its endpoint is named at once
+  if {$worst < 0} {
+    set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    fail [format "%s WNS %.3f ns, TNS %.3f ns over %d endpoints, worst at %s" \
+      $check $worst $total $violations $endpoint]
+  }
   lappend figures \
     ${check}_wns_ns        [format %.3f $worst] \
-    ${check}_tns_ns        [format %.3f [sta::total_negative_slack -$side]] \
-    ${check}_violations    [sta::endpoint_violation_count $side]
+    ${check}_tns_ns        [format %.3f $total] \
+    ${check}_violations    $violations
 }
 
 # Scan data pins are left unconstrained by the case analysis of scan_en, so
