@@ -158,7 +158,7 @@ module pastor_ahb
       REG_CTRL    : local_value = {17'd0, template_id, 6'd0, 1'b0, arm};
       REG_THETA   : local_value = {22'd0, theta};
       REG_HOLDOFF : local_value = {20'd0, holdoff};
-      default     : local_value = {30'd0, link_pending, down_seen | link_down};
+      default     : local_value = {30'd0, link_pending | down_seen, down_seen | link_down};
     endcase
   end
 
