@@ -169,10 +169,37 @@ reads compare every field and require the reserved bits to read zero (the
 spare field of THETA, bits 20:16, is not compared). Library reads compare
 every byte that has been written. STATUS must show a live set and ID that one
 of the open hypotheses holds, ``ARMED`` equal to the sample side's ``ARM``,
-and ``LOAD_BUSY`` clear when no load is open. From the eighth ``hclk`` cycle
-after ``rst_n`` falls, LINK must show ``SMP_DOWN`` set, and must not show
-``PENDING`` clear while ``SMP_DOWN`` is set. Neither bit may be set again
-without a reset once it has read clear.
+and ``LOAD_BUSY`` clear when no load is open. LINK must never read
+``SMP_DOWN`` set with ``PENDING`` clear, in any run. From the eighth ``hclk``
+cycle after ``rst_n`` falls it must show ``SMP_DOWN`` set, and neither bit may
+be set again without a reset once it has read clear.
+
+The LINK read sweep reads LINK in every ``hclk`` cycle, as back-to-back
+zero-wait reads with no idle cycle between them, across single pulses of
+``rst_n``. The pulses are 3 ns, 13 ns, 27 ns, 60 ns, 250 ns and 4,000 ns
+(300 ``clk`` cycles) long. Each of the five shorter widths falls at 16 offsets
+2.5 ns apart after an ``hclk`` edge, and the longest at 4 offsets 10 ns apart.
+The offsets span 40 ns, which is three ``clk`` and two ``hclk`` periods, so
+the falls meet every phase of both clocks. The reads whose address phase
+follows the fall must pass through the values below in order, each for one
+or more cycles, and must never return to an earlier one.
+
+.. table:: LINK reads after a fall of rst_n
+
+   =====  ============================================  ==================
+   Value  Condition                                     Followed by
+   =====  ============================================  ==================
+   0      the fall is not yet seen, allowed only in     0 or 3
+          the first seven ``hclk`` cycles
+   3      the sample domain is in reset or recovering   3 or 2
+   2      the resend has not finished                   2 or 0
+   0      recovered                                     0
+   1      never allowed                                 \-
+   =====  ============================================  ==================
+
+The sweep also fails on a read before the fall that is not 0 and on LINK
+still set 400 ``hclk`` cycles after the fall. Each pulse ends only after
+eight reads have shown LINK clear again.
 
 4 Runs
 ======
@@ -256,7 +283,8 @@ only if all checks held, and every run that triggers prints
                                and distant scores, either one higher, with
                                0 to 2 invalid cycles between them, at
                                THETA 0
-   ``+test=short_reset``       ``rst_n`` pulses of 3 ns and 16 ns stepped     none
+   ``+test=short_reset``       the LINK read sweep of section 3, then         none
+                               ``rst_n`` pulses of 3 ns and 16 ns stepped
                                one ``clk`` cycle at a time across a LOAD,
                                each followed by a LOAD and one exact copy
                                at every phase
@@ -290,7 +318,9 @@ candidate flag of a single window moves with the value under test:
   by 1 to 89 at THETA, THETA - 1 and THETA + 1.
 
 The bench holds at most twelve runs, so the envelope sweep runs at the
-start of ``+test=ranges``. ``+test=envelope`` still runs it alone.
+start of ``+test=ranges`` and the LINK read sweep at the start of
+``+test=short_reset``. ``+test=envelope`` and ``+test=link_read`` run each
+sweep alone.
 
 After each reset the runs read template 0 back (S2, R7) and, after a cut
 library write, read the word and then write and read it again, which would

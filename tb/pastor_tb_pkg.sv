@@ -1292,8 +1292,9 @@ package pastor_tb_pkg;
       down    = x.rdata[0];
       pend    = x.rdata[1];
       settled = !x.rst_low && x.since_fall > 8 && x.falls == falls;
-      if (down && !pend && x.since_fall > 7)
-        note("LINK: PENDING clear while SMP_DOWN is set");
+      if (down && !pend)
+        note($sformatf("LINK reads %s, PENDING clear while SMP_DOWN is set, %0d hclk cycles after rst_n fell",
+                       hex_word(x.rdata), x.since_fall));
       if (x.rst_low && x.since_fall > 7 && !down)
         note($sformatf("LINK: SMP_DOWN clear %0d hclk cycles after rst_n fell", x.since_fall));
       if (down_clear && down && settled)

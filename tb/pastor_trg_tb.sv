@@ -2026,6 +2026,7 @@ module pastor_trg_tb;
   endtask
 
   task automatic run_short_reset();
+    link_read_sweep();
     write_library();
     quiet_write(ADDR_THETA, 700);
     quiet_write(ADDR_CTRL, ctrl_word(T_GAUSS, 0, 1));
@@ -2044,6 +2045,143 @@ module pastor_trg_tb;
     test_mode = 1;
     short_reset_sweep(0.0, 2);
     test_mode = 0;
+  endtask
+
+
+  // ===========================================================================
+  // Run: link_read
+  // ===========================================================================
+
+  localparam int LINK_AHEAD = 4;
+  localparam int LINK_TAIL  = 8;
+  localparam int LINK_LIMIT = 400;
+
+  // Earliest and latest read, counted in hclk cycles from the fall, at
+  // which SMP_DOWN first shows and LINK first reads clear again
+  int link_down_first;
+  int link_down_last;
+  int link_clear_first;
+  int link_clear_last;
+
+  // Step of the order 0, 3, 2, 0 that a LINK read reaches from stage, or
+  // -1 where the read breaks the order
+  function automatic int link_stage(int stage, bit [1:0] value);
+    case (value)
+      2'b11:   return (stage <= 1) ? 1 : -1;
+      2'b10:   return (stage == 1 || stage == 2) ? 2 : -1;
+      2'b00:   return (stage >= 2) ? 3 : ((stage == 0) ? 0 : -1);
+      default: return -1;
+    endcase
+  endfunction
+
+  // LINK is read in every hclk cycle across one rst_n pulse that falls
+  // offset_ns after an hclk edge. After the fall the reads must show 0,
+  // then 3 (SMP_DOWN and PENDING), then 2 (PENDING alone), then 0, never
+  // going back a step.
+  task automatic link_read_pulse(real offset_ns, real low_ns);
+    int        ids [$];
+    int        id;
+    int        fall;
+    int        stage;
+    int        reached;
+    int        since;
+    int        early;
+    int        clear_reads;
+    bit [1:0]  last;
+    bit [31:0] value;
+    xfer_t     r;
+
+    // Reads queued ahead, one address phase on every hclk edge
+    @(posedge hclk);
+    repeat (LINK_AHEAD) begin
+      issue(make_xfer(0, ADDR_LINK, 2, 0), id);
+      ids.push_back(id);
+    end
+    fall = env.falls + 1;
+    fork
+      begin
+        hclk_cycles(3);
+        async_delay(offset_ns);
+        rst_pulse(low_ns);
+      end
+    join_none
+
+    // One read taken, one more queued
+    stage       = 0;
+    since       = 0;
+    early       = 0;
+    clear_reads = 0;
+    last        = 2'b00;
+    while (clear_reads < LINK_TAIL) begin
+      u_bus.wait_for(ids.pop_front(), r);
+      issue(make_xfer(0, ADDR_LINK, 2, 0), id);
+      ids.push_back(id);
+      value = r.rdata;
+      require(!r.error && (value & ~LINK_MASK) == 0,
+              $sformatf("LINK read gave %s%08x", r.error ? "ERROR, " : "", value));
+      if (r.falls != fall) begin
+        require(value == 0, $sformatf("LINK reads %08x before rst_n falls", value));
+        early++;
+        require(early <= 16, "rst_n did not fall within 16 LINK reads");
+        continue;
+      end
+
+      require(r.since_fall == since + 1,
+              $sformatf("LINK reads %0d and %0d hclk cycles after rst_n fell are not back to back",
+                        since, r.since_fall));
+      since = r.since_fall;
+      require(!(value[0] && !value[1]),
+              $sformatf("LINK reads %08x, SMP_DOWN set with PENDING clear, %0d hclk cycles after rst_n fell (low %0.1f ns)",
+                        value, since, low_ns));
+      reached = link_stage(stage, value[1:0]);
+      require(reached >= 0,
+              $sformatf("LINK reads %0d after %0d, %0d hclk cycles after rst_n fell (low %0.1f ns)",
+                        value[1:0], last, since, low_ns));
+      require(reached > 0 || since <= 7,
+              $sformatf("LINK reads 0 %0d hclk cycles after rst_n fell (low %0.1f ns)", since, low_ns));
+      require(since <= LINK_LIMIT,
+              $sformatf("LINK reads %0d %0d hclk cycles after rst_n fell (low %0.1f ns)", value[1:0],
+                        since, low_ns));
+      if (reached == 1 && stage == 0) begin
+        link_down_first = (since < link_down_first) ? since : link_down_first;
+        link_down_last  = (since > link_down_last) ? since : link_down_last;
+      end
+      if (reached == 3 && stage == 2) begin
+        link_clear_first = (since < link_clear_first) ? since : link_clear_first;
+        link_clear_last  = (since > link_clear_last) ? since : link_clear_last;
+      end
+      if (reached == 3)
+        clear_reads++;
+      stage = reached;
+      last  = value[1:0];
+    end
+
+    // Reads still queued
+    while (ids.size() > 0) begin
+      u_bus.wait_for(ids.pop_front(), r);
+      require(r.rdata == 0, $sformatf("LINK reads %08x after it read clear", r.rdata));
+    end
+  endtask
+
+  // Pulses from 3 ns, below both clock periods, to 300 clk cycles. Each
+  // width falls at offsets 2.5 ns apart over 40 ns, which is three clk and
+  // two hclk periods, so that the fall meets every phase of both clocks.
+  task automatic link_read_sweep();
+    real widths [$];
+    int  falls;
+    widths = '{3.0, 13.0, 27.0, 60.0, 250.0, 4000.0};
+    go_quiet();
+    foreach (widths[w]) begin
+      link_down_first  = NEVER;
+      link_down_last   = 0;
+      link_clear_first = NEVER;
+      link_clear_last  = 0;
+      falls            = (widths[w] > 1000.0) ? 4 : 16;
+      for (int step = 0; step < falls; step++)
+        link_read_pulse(0.3 + step * 40.0 / falls, widths[w]);
+      $display("LINK across rst_n low %0.1f ns, %0d falls: SMP_DOWN from hclk cycle %0d to %0d, clear from %0d to %0d",
+               widths[w], falls, link_down_first, link_down_last, link_clear_first, link_clear_last);
+    end
   endtask
 
 
@@ -2160,6 +2298,7 @@ module pastor_trg_tb;
       "neighbours":   run_neighbours();
       "short_reset":  run_short_reset();
       "bypass_reset": run_bypass_reset();
+      "link_read":    link_read_sweep();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
