@@ -157,10 +157,12 @@ block.
    ``clk``               75 MHz sample clock (13.333 ns), the clock of the front end's
                          sample bus and of the timebase; 25 MHz (40 ns) in scan shift
    ``hclk``              50 MHz fabric clock (20.0 ns), asynchronous to ``clk``; 25 MHz
-                         (40 ns) in scan shift
-   ``rst_n``             asynchronous, any width, released through the block's own
-                         synchronizer; in test mode held low over at least two rising
-                         edges of ``clk`` ("Pastor-TRG interface", section 4.4)
+                         (40 ns) in scan shift; may be stopped between bus transfers,
+                         the sample side runs on without it
+   ``rst_n``             asynchronous, low for at least 13.333 ns (one ``clk`` period),
+                         released through the block's own synchronizer; in test mode
+                         held low over at least two rising edges of ``clk``
+                         ("Pastor-TRG interface", section 4.4)
    ``hresetn``           asserted asynchronously and released on a rising edge of
                          ``hclk``, as AHB-Lite requires (the block has no synchronizer
                          on it)

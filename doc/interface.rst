@@ -86,11 +86,13 @@ after its window is at the pins.
 
 The slave samples an address phase when ``hsel``, ``htrans[1]`` and ``hready``
 are high. IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
-Byte, halfword and word transfers are supported. A transfer with ``hsize``
-above 2, an address not aligned to its size, an unmapped address or a write to
-a read-only register gets an ERROR response and has no effect. ERROR is the
-two-cycle response of AHB-Lite: ``hresp`` high with ``hreadyout`` low, then
-``hresp`` high with ``hreadyout`` high.
+Byte, halfword and word transfers are supported. The slave is little-endian,
+so the byte at address offset k of a word is on bits 8k+7:8k of ``hwdata``
+and ``hrdata``. A transfer with ``hsize`` above 2, an address not aligned to
+its size, an unmapped address or a write to a read-only register gets an ERROR
+response and has no effect. ERROR is the two-cycle response of AHB-Lite:
+``hresp`` high with ``hreadyout`` low, then ``hresp`` high with ``hreadyout``
+high.
 
 3.2 Address map
 ---------------
@@ -162,6 +164,24 @@ order.
 - A STATUS read returns the sample side's state when the transfer is carried
   out.
 
+At the rated clocks (``clk`` 75 MHz, ``hclk`` 50 MHz) and while LINK reads 0,
+the data phase of a crossing access has at most the wait states below,
+whatever the phase of the two clocks. The figures include the wait for the
+handshake of the previous crossing access to return to idle.
+
+.. table:: Wait states of crossing accesses at 75 and 50 MHz
+
+   =========================================  ===========
+   Access                                     Wait states
+   =========================================  ===========
+   library read                               12
+   library write                              10
+   register write (CTRL, THETA, HOLDOFF)      10
+   STATUS read                                10
+   LOAD                                       10
+   LOAD written while an earlier load runs    12
+   =========================================  ===========
+
 3.5 Requests that meet
 ----------------------
 
@@ -202,9 +222,11 @@ runs with the register file's configuration. No template is live until
 software writes LOAD again. The SRAM contents are kept.
 
 An access whose address phase falls within six cycles of ``hclk`` after
-``rst_n`` falls, or before ``SMP_DOWN`` reads clear after ``rst_n`` rises, may
-get either ERROR or its normal response. If it ends with OKAY it has taken
-effect, and if it ends with ERROR it has not.
+``rst_n`` falls, or before LINK reads 0 at least six cycles of ``hclk`` after
+``rst_n`` falls and after it rises, may get either ERROR or its normal
+response. If it ends with OKAY it has taken effect, and if it ends with ERROR
+it has not. At the rated clocks, a read of LINK returns 0 when its address
+phase is 23 cycles of ``hclk`` (460 ns) or more after ``rst_n`` rises.
 
 4.2 hresetn alone
 -----------------

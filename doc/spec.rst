@@ -85,8 +85,8 @@ all of the following hold:
 - 1024 * C^2 >= Ex * P, compared exactly on 60 bits,
 - its envelope result is true,
 - the set that computed it holds a loaded template (section 4.4),
-- it is the seventh or a later valid group since ``rst_n`` was released
-  (section 4.4).
+- it is the seventh or a later valid group since ``rst_n`` was released,
+  counting from the first group taken (sections 4.4 and 5.2).
 
 So the test is rho^2 >= theta / 1024 with no divider, where rho is the
 normalized correlation. theta = 0 accepts every window with C > 0.
@@ -230,9 +230,11 @@ A load starts when the sample side accepts a write of ``CTRL`` with ``LOAD``
 set. The loader then reads the four beats of the template from port 0 of all
 six SRAMs in four consecutive cycles and sends each on the load bus
 (``ld_valid``, ``ld_beat``, ``ld_data``) to all four partitions, which write
-it into their shadow sets. In a later cycle it raises ``ld_swap``. The set that
-is loaded is the library content when the load is accepted, because every
-library access waits while the loader runs. Port 1 of every SRAM is tied
+it into their shadow sets. Counted from the first cycle with
+``LOAD_BUSY`` set as cycle 0, the beats are on the load bus in cycles
+3 to 6 and ``ld_swap`` in cycle 10. The set that is loaded is the
+library content when the load is accepted, because every library
+access waits while the loader runs. Port 1 of every SRAM is tied
 inactive. A new load starts no earlier than 8 cycles after the previous
 ``ld_swap``, so that the results of the set before the last one have left the
 pipeline before its registers are written again.
@@ -301,17 +303,22 @@ open in ``shift``.
 ``rst_n`` is asserted asynchronously and released through the
 ``pastor_reset_sync`` synchronizer on ``clk`` (bypassed while ``test_mode`` is
 high). Its output resets the capture and pipeline control, the partitions and
-the peak picker asynchronously. The loader, the SRAM port registers, the
-sample side of the crossing and the sample-side configuration take a second,
-fully synchronous reset made from that output by a two-stage synchronizer,
-so that the SRAM inputs change only with normal clock timing even when
-``rst_n`` falls just before an edge. The SRAM contents survive both resets.
+the peak picker asynchronously. The groups at the first two rising edges of
+``clk`` after ``rst_n`` rises are not taken (or three, if ``rst_n`` rises
+within the recovery time of the first edge). While ``test_mode`` is high, the
+group at the first rising edge with ``rst_n`` high is taken. The loader, the
+SRAM port registers, the sample side of the crossing and the sample-side
+configuration take a second, fully synchronous reset made from that output by
+a two-stage synchronizer, so that the SRAM inputs change only with normal
+clock timing even when ``rst_n`` falls just before an edge. The SRAM contents
+survive both resets.
 
 The second reset acts two ``clk`` edges after the first, in both directions.
 The synchronizer holds the partitions in reset over at least two edges
-however short the pulse on ``rst_n``, so a swap that the loader issues in
-the two cycles before its reset acts is dropped by both the partitions and
-the loader's tag. The load bus is held idle while the second reset is
+for any pulse on ``rst_n`` that meets the minimum low time of "Pastor-TRG
+integration notes" (section 5), so a swap that the loader issues in the two
+cycles before its reset acts is dropped by both the partitions and the
+loader's tag. The load bus is held idle while the second reset is
 asserted, so the partitions, which leave reset two edges earlier, take no
 swap that the loader then forgets. While ``test_mode`` is high nothing
 stretches a short pulse, so ``rst_n`` must then meet the shortest reset of
