@@ -279,10 +279,9 @@ constraints assume.
 
 The slave supports byte, halfword and word transfers. Writes of CTRL, THETA
 and HOLDOFF, reads of STATUS and every library access cross into the sample
-domain and hold the bus with wait states for a few cycles of each clock, so
-software that streams a whole template should expect about ten ``hclk``
-cycles for each word. Reads of CTRL, THETA, HOLDOFF and LINK are answered at
-once. While the sample domain is in reset the crossing accesses end with
+domain and hold the bus with wait states, at most the counts of "Pastor-TRG
+interface", section 3.4. Reads of CTRL, THETA, HOLDOFF and LINK are answered
+at once. While the sample domain is in reset the crossing accesses end with
 ERROR, and software can poll LINK to see when the sample side is running
 again with the register file's configuration. A template must be loaded
 again after every ``rst_n``. The library itself survives both resets.
