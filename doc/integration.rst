@@ -20,9 +20,9 @@ the revision unless a figure says otherwise. Figures of the revision are
 given where its runs exist. Elsewhere they are those of the frozen design,
 and each names the run that made it.
 
-The frozen design is signed off at both levels (corr_signoff_5 and
-trg_signoff_11). Of the revision, the partition is signed off (corr_feco_9)
-and the top is not (section 10).
+The frozen partition is signed off (corr_signoff_7). The frozen top with
+the LINK read repair is not yet signed off, and neither is the revised top
+(section 10). The revised partition is signed off (corr_feco_9).
 
 2 Hand-off
 ==========
@@ -130,12 +130,13 @@ each SRAM's typical power, so they are estimates.
              pins %              %              %
    ========  ==================  =============  ======  ============================================
    ``VPWR``  0.866               0.020          0.886   ``make measure`` on trg_signoff_10 and
-                                                        corr_signoff_5
+                                                        corr_signoff_5, the top before the LINK
+                                                        read repair
    ``VGND``  0.856               0.014          0.870   as above
    ========  ==================  =============  ======  ============================================
 
-The block draws 200.60 mW at tt_025C_1v80 in the workload of its sign-off
-(trg_signoff_10), with each partition at the 28.57 mW of its own testbench,
+The block before the LINK read repair drew 200.60 mW at tt_025C_1v80 in the
+workload of its sign-off (trg_signoff_10), with each partition at the 28.57 mW of its own testbench,
 which is a stress case. The revised partition draws 29.17 mW in its sign-off
 run (corr_feco_9) and its own worst drop is 0.021%. The revised top draws
 203.20 mW in its sign-off run (trg_feco_12m), which is not signed off, and
@@ -173,18 +174,18 @@ block.
 Every port budget of the block counts from the mean arrival of its clock at
 the block's own registers (``at_mean_arrival`` in the SDC), not from the
 clock pin, so a chip-level budget must add that arrival to the times at the
-pins. It is listed below for the frozen top on its routed tree
-(trg_signoff_10). The skew of the top's ``clk`` registers is 1.397 ns at
-ss_100C_1v60.
+pins. It is listed below for the frozen top on its routed tree, from flat
+timing of trg_signoff_12 at the two corners that flat timing runs. The skew
+of the top's ``clk`` registers is 1.241 ns at ss_100C_1v60.
 
 .. table:: Mean clock arrival at the block's registers (ns)
 
-   =====  ============  ============  ============
-   Clock  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-   =====  ============  ============  ============
-   clk    6.030         3.351         2.178
-   hclk   1.553         0.876         0.586
-   =====  ============  ============  ============
+   =====  ============  ============
+   Clock  ss_100C_1v60  ff_n40C_1v95
+   =====  ============  ============
+   clk    5.741         2.075
+   hclk   1.546         0.584
+   =====  ============  ============
 
 6 Port budgets
 ==============
@@ -220,14 +221,14 @@ budgets", sections 4 and 7, and in ``pastor_corr_budgets.txt``.
 .. table:: Partition budgets in func (T = 13.333 ns)
 
    ==========================  =======  ============================================
-   Ports                       Share    Flat timing (corr_signoff_5, trg_signoff_10)
+   Ports                       Share    Flat timing (corr_signoff_7, trg_signoff_12)
    ==========================  =======  ============================================
-   ``win_*``, test pins        50% in   holds, worst margin 2.129 ns
+   ``win_*``, test pins        50% in   holds, worst margin 2.991 ns
    ``ld_*``                    70% in   holds, worst margin 1.173 ns
-   ``rst_n``                   50% in   holds, worst margin 0.535 ns
-   ``res_*``                   80% out  broken: top side 11.186 ns against 10.666 ns,
-                                        and 0.522 ns below the -min of 0
-   ``scan_in``, ``scan_out``   60%      holds, worst margin 2.098 ns
+   ``rst_n``                   50% in   holds, worst margin 0.324 ns
+   ``res_*``                   80% out  broken: top side 11.199 ns against 10.666 ns,
+                                        and 0.338 ns below the -min of 0
+   ``scan_in``, ``scan_out``   60%      holds, worst margin 2.155 ns
    ==========================  =======  ============================================
 
 In shift every partition port takes 60% of 40 ns.
@@ -238,17 +239,17 @@ In shift every partition port takes 60% of 40 ns.
 The block meets setup and hold in both modes at ss_100C_1v60 and
 ff_n40C_1v95 in flat timing across both levels, with the top, all four
 partitions and the parasitics of both levels' sign-off runs. The figures of
-the frozen design are listed below (trg_signoff_10 with corr_signoff_5).
+the frozen design are listed below (trg_signoff_12 with corr_signoff_7).
 
 .. table:: Flat timing of the frozen design (ns)
 
    ======  ============  =========  ========
    Mode    Corner        Setup WNS  Hold WNS
    ======  ============  =========  ========
-   func    ss_100C_1v60  +0.103     +0.247
-   func    ff_n40C_1v95  +3.207     +0.019
-   shift   ss_100C_1v60  +8.909     +0.247
-   shift   ff_n40C_1v95  +11.817    +0.019
+   func    ss_100C_1v60  +0.261     +0.294
+   func    ff_n40C_1v95  +3.236     +0.012
+   shift   ss_100C_1v60  +9.543     +0.294
+   shift   ff_n40C_1v95  +12.048    +0.012
    ======  ============  =========  ========
 
 The flat run still fails on the result budget of section 6. The revised
@@ -302,7 +303,12 @@ supply connection.
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   Revised top                     not signed off; trg_feco_12m routes clean and passes equiv,
+   Frozen top                      the top with the LINK read repair (trg_eco_10) fails the clock
+                                   slew limit of 150 ps at tt_025C_1v80 on 2 clock pins
+                                   (150.48 ps, trg_signoff_12a); its drop, power and function
+                                   checks are not yet judged
+   Revised top                     must be made again on the repaired frozen top; before the
+                                   repair it was not signed off: trg_feco_12m routes clean and passes equiv,
                                    gatesim, the benches and the macro check, and fails on the
                                    detours of its rerouted nets (setup -3.098 ns at ss_100C_1v60,
                                    279 slew pins, 10 capacitance pins, clock slew 248 ps at
@@ -311,7 +317,7 @@ supply connection.
    Flat timing of the revision     fails with the revised top of trg_feco_12m: setup -3.098 ns at
                                    ss_100C_1v60, and the load bus budget at ``ld_valid``
    Hand-off of the revision        written from corr_feco_9 and trg_feco_12m, whose top is not
-                                   signed off
+                                   signed off and predates the LINK read repair
    Result budget                   broken in every instance (section 6) after three attempts; it would
                                    close with a spare pipeline cycle in stage n+7
    Top slew margin                 worst slew of the frozen top 0.749 ns against 0.75 ns

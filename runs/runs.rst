@@ -135,19 +135,19 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              removed: SIGNOFF PASS, 30 checks
    corr_feco_7     sign-off      +0.520     0.000      +0.049     0           0          225,564     \-      last pass end to end, 461 instances:
                                                                                                              29 slew pins, 93 clock slew pins
-   trg_feco_1      top          -5.710     \-         -0.192     \-         not run    \-          \-      renamed registers matched (44 gates
+   trg_feco_1      top           -5.710     \-         -0.192     \-          not run    \-          \-      renamed registers matched (44 gates
                    envelope ECO                                                                              for 1,368); RSZ-3006, stopped
-   trg_feco_2      top          +0.093     0.000      +0.007     \-         467 at     \-          \-      per-net repair, slew pins stay 431;
+   trg_feco_2      top           +0.093     0.000      +0.007     \-          467 at     \-          \-      per-net repair, slew pins stay 431;
                    envelope ECO                                               pass 8                         long scan-enable nets, stopped
-   trg_feco_3      top          +0.093     0.000      +0.007     \-         3 at       \-          \-      shorter scan joins; stubborn passes
+   trg_feco_3      top           +0.093     0.000      +0.007     \-          3 at       \-          \-      shorter scan joins; stubborn passes
                    envelope ECO                                               pass 42                        take minutes, stopped
-   trg_feco_4      top          +0.093     0.000      +0.007     \-         26         \-          \-      36-pass cap and a second route that
+   trg_feco_4      top           +0.093     0.000      +0.007     \-          26         \-          \-      36-pass cap and a second route that
                    envelope ECO                                                                              restarted at 100, stopped
    trg_budget_1    top result    \-         \-         \-         \-          not run    \-          \-      later result branches and hold
                    budget                                                                                    against the -min: top side 11.931 ns
-   trg_feco_5      top          +0.090     0.000      +0.011     \-         1,226 at   \-          \-      pushed frozen cells up to 332 um
+   trg_feco_5      top           +0.090     0.000      +0.011     \-          1,226 at   \-          \-      pushed frozen cells up to 332 um
                    envelope ECO                                               pass 3                         under the partitions, stopped
-   trg_feco_6      top          +0.090     0.000      +0.011     \-         770 at     \-          \-      free-site placement: 0 shorts with
+   trg_feco_6      top           +0.090     0.000      +0.011     \-          770 at     \-          \-      free-site placement: 0 shorts with
                    envelope ECO                                               pass 3                         the partitions, stopped
    trg_feco_7      sign-off      -3.308     -43.41     +0.012     GRT-0115    0          \-          \-      clean route, long reroutes; SIGNOFF
                                                                                                              FAIL, hrdata[20:16] not equivalent
@@ -184,13 +184,24 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_feco_12m    sign-off      -3.098     -36        +0.010     GRT-0115    0          \-          \-      trg_feco_12 read back with the ECO
                                                                                                              partition's LEF: macros pass,
                                                                                                              SIGNOFF FAIL on the detours
-   corr_feco_      release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_9: SIGNOFF
+   corr_feco\_     release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_9: SIGNOFF
    release_1                                                                                                 PASS, 30 checks
-   trg_feco_      release       -3.098     -36        +0.010     GRT-0115    0          \-          \-      --release on trg_feco_12m: the
+   trg_feco\_      release       -3.098     -36        +0.010     GRT-0115    0          \-          \-      --release on trg_feco_12m: the
    release_1                                                                                                 same four failures, nothing more
    eco_checks_3    project       -3.098     -38.449    +0.018     \-          \-         \-          \-      on trg_feco_12m: flat fails as
                    checks                                                                                    before, measure passes (drop
                                                                                                              0.905% VPWR)
+   corr_signoff_7  sign-off      +0.506     0.000      +0.051     0           0          223,154     50.42   partition rebuilt by make on a new
+                                                                                                             machine at 1af71fd: SIGNOFF PASS,
+                                                                                                             figures as corr_signoff_5
+   trg_route_15    detailed      +0.147     0.000      -0.027     0           0          \-          73.14   top with the LINK read repair, make
+                   route                                                                                     at 1af71fd: 24 passes, diode rounds
+                                                                                                             166, 15, 1, 0 antenna nets
+   trg_eco_10      top ECO       +0.275     0.000      +0.013     0           0          \-          \-      three passes on trg_route_15: 393
+                                                                                                             slew pins to 0, worst 0.749 ns
+   trg_signoff\_   sign-off,     +0.272     0.000      +0.012     0           \-         \-          \-      trg_eco_10, layout and timing
+   12a             partial                                                                                   checks: clock slew 150.48 ps at tt
+                                                                                                             on 2 pins, the rest pass
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

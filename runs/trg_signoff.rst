@@ -545,3 +545,124 @@ Run trg_signoff_11 gave SIGNOFF PASS with 30 checks passed and no row of
 ``signoff/pending`` in use for the top. ``signoff run --release`` on the
 same layout (trg_release_1, 9 jobs, a folder of its own, without
 ``--record``) passed 31 checks.
+
+Ninth run
+=========
+
+The LINK read repair of commit 1af71fd changes the top's ``hclk`` logic
+(``PENDING`` reads ``link_pending | down_seen``; run record "LINK read in
+every hclk cycle across rst_n"). The databases of trg_signoff_11 were not on
+the build machine, so both levels were built again by ``make`` from the
+committed files at commit 1af71fd, at the pinned thread counts (8 for the
+partition, 12 for the top, 8 for the top's ECO stage). A metal ECO on a
+rebuilt copy of the old top would have needed the RTL before the repair as
+its base, so the repair was taken by this new run, and no ECO script was
+written for it.
+
+The partition is unchanged by the repair. Its rebuild (corr_signoff_7,
+``signoff run`` with 4 jobs) passed 28 checks with the figures of
+corr_signoff_5: setup +0.50568 ns, hold +0.051487 ns, 977,833 um of wire
+and 28.568 mW.
+
+The top's stages took the times below (``build/pastor_trg/runtimes.txt``).
+
+.. table:: Stage times of the top build at commit 1af71fd
+
+   =====================  ========  ==========================================
+   Stage                  Time      Result
+   =====================  ========  ==========================================
+   synthesis              66 s
+   global placement       686 s
+   clock tree             250 s     setup +0.079 ns (ss), hold -0.028 ns (ff)
+   global route           667 s     setup -0.390 ns, 0 overflow
+   detailed route         4,397 s   0 violations after 24 passes
+   antenna rounds         2,095 s   166, 15, 1, then 0 nets over the ratio
+   ECO stage, 3 passes    3,643 s   393 slew pins to 15, then 0; setup
+                                    +0.275 ns, hold +0.013 ns
+   finish and GDS         24 s
+   =====================  ========  ==========================================
+
+The flow's figures use its own extraction. Flat timing on the parasitics of
+trg_signoff_12 and corr_signoff_7 (``make flat``, ``FLAT_SOURCE=signoff``)
+meets setup and hold in both modes at both corners, with every driver
+annotated. It fails on the result budget only, as before: the top side
+takes up to 11.199 ns against 10.666 ns (``u_corr0/res_tag`` at
+ss_100C_1v60), and the top needs up to 0.338 ns below the -min of 0 ns
+(``u_corr3/res_energy[16]``).
+
+.. table:: Flat timing of trg_signoff_12 (ns)
+
+   ======  ============  =========  ========
+   Mode    Corner        Setup WNS  Hold WNS
+   ======  ============  =========  ========
+   func    ss_100C_1v60  +0.261     +0.294
+   func    ff_n40C_1v95  +3.236     +0.012
+   shift   ss_100C_1v60  +9.543     +0.294
+   shift   ff_n40C_1v95  +12.048    +0.012
+   ======  ============  =========  ========
+
+Flat clocks at ss_100C_1v60 are 5.741 / 1.241 ns (mean / skew) at the top's
+registers, 5.353 to 5.366 / 0.384 ns in the partitions, 5.311 / 0.217 ns at
+the SRAMs and 1.546 / 0.133 ns for ``hclk``.
+
+``make flat-slack-bad`` ran on the same inputs and failed as it must, with
+the budget table of the flat run's func session unchanged::
+
+    FAIL  setup WNS -13.579 ns, TNS -3021.060 ns over 489 endpoints, worst at hrdata[2]_reg/D
+    flat_timing.tcl failed on setup slack with the budgets intact, as it must
+
+Run trg_signoff_12 judges the new layout with 8 jobs and ``--record``. Its
+layout, logic and timing checks were also run alone (trg_signoff_12a, 6
+jobs, ``--only`` in a folder of its own), and all passed but clocks::
+
+    FAIL  clocks       14 of 16 items passed, 235 s
+            fail slew/func/tt_025C_1v80: 150.48 ps (at most 150), u_norm0.margin_carry[29]_reg/CLK; 2 of 2671 pins over
+            fail slew/shift/tt_025C_1v80: 150.48 ps (at most 150), u_norm0.margin_carry[29]_reg/CLK; 2 of 2671 pins over
+
+The pin hangs on ``clknet_3_4_0_clk_result024383``, a leaf of the result
+capture tree whose driver (``clkbuf_3_4_0_clk_result024383``, clkbuf_16)
+the tree builder placed at x = 495 um, while its 12 registers lie at x = 176
+to 276 um. The wire sets the slew, so a larger driver cannot help. A split
+of the leaf near its far registers, or the buffer moved to them, by an ECO
+on the routed top is the fix; it has not been made, and the miss stands in
+``signoff/pending`` with its figure.
+
+.. table:: Top figures of trg_signoff_11 and trg_signoff_12a
+
+   ===================================  ====================  ====================
+   Figure                               trg_signoff_11        trg_signoff_12a
+   ===================================  ====================  ====================
+   Setup WNS func, ss / tt / ff         +0.132 / +2.427 /     +0.272 / +2.517 /
+                                        +3.085 ns             +3.140 ns
+   Hold WNS func, ss / tt / ff          +0.247 / +0.065 /     +0.294 / +0.084 /
+                                        +0.012 ns             +0.012 ns
+   Setup WNS shift, ss / tt / ff        +8.909 / +10.959 /    +9.543 / +11.309 /
+                                        +11.817 ns            +12.048 ns
+   Slew pins over 0.75 ns, worst        0, 0.749 ns           0, 0.749 ns
+   Antenna nets                         0                     0
+   Clock slew, worst                    122.8 ps              150.48 ps (tt)
+   ===================================  ====================  ====================
+
+The project's own runs on this layout (``FLAT_SOURCE=signoff``,
+``SIM_STAGE=6_final``, on trg_signoff_12's folder) gave these results.
+
+.. table:: Project scripts on trg_signoff_12
+
+   ================  ======  ==============================================
+   Script            Result  Figures
+   ================  ======  ==============================================
+   flat              FAIL    setup and hold met in both modes at both
+                             corners, budget breaks in the results group
+                             (6 at ss_100C_1v60, 3 at ff_n40C_1v95, func)
+   flat-bad          pass    fails on its bad input, as it must
+   flat-budget-bad   pass    fails on its bad budget, as it must
+   flat-slack-bad    pass    fails on setup slack with the budgets intact
+   measure           not     needs the power of trg_signoff_12
+                     run
+   measure-bad       not     as above
+                     run
+   scan-shift        pass    32 chains, 1,322 cycles, 0 mismatches
+   scan-shift-bad    pass    fails on its bad input, as it must
+   four-state        pass    no X or Z on the checked outputs after reset
+   four-state-bad    pass    fails on its bad input, as it must
+   ================  ======  ==============================================

@@ -23,64 +23,90 @@ AHB-Lite slave.
 The table below gives each target of the requirements against its measured
 figure and the run that measured it (runs are listed in "Pastor-TRG run list"
 under `runs/`). The partition figures come from its rebuild at commit
-5aa7e48 (corr_signoff_5, rebuilt unchanged as corr_signoff_6), and the top's
-from its build at commit 7d9aca3 on those views (route trg_route_14, ECO
-stage trg_eco_9, judged by trg_signoff_11), both on the RTL of the freeze
-(commit ab17e40). SRAM timing rests on its
-typical-only model, so paths through the SRAMs are estimates.
+5aa7e48 (corr_signoff_5, rebuilt unchanged as corr_signoff_6 and, at commit
+1af71fd, as corr_signoff_7). The top's come from its build by `make` at
+commit 1af71fd on those views (route trg_route_15, ECO stage trg_eco_10),
+on the RTL of the freeze (commit ab17e40) with the LINK read repair of
+commit 1af71fd. They were judged by trg_signoff_12a, a run of the layout,
+logic and timing checks in a folder of its own, and by flat timing on the
+parasitics of trg_signoff_12, the whole run on the same layout. Figures of
+the function, power and drop checks, which trg_signoff_12 had not reached
+when they were written, are those of trg_signoff_11 on the layout before
+the repair, and are marked so. SRAM timing rests on its typical-only model,
+so paths through the SRAMs are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Sample clock, partition | 13.333 ns at ss_100C_1v60, 5% OCV, 400 ps setup uncertainty | setup +0.506 ns extracted (func, ss); +1.378 ns tt, +1.727 ns ff | corr_signoff_5 |
-| Sample clock, top | as above | +0.132 ns on the partition's views (func, ss); flat +0.103 ns | trg_signoff_11, flat |
-| Hold | 50 ps uncertainty, also at ff_n40C_1v95 | partition +0.051 ns; top +0.012 ns on the views; flat +0.247 ns at ss, +0.019 ns at ff | corr_signoff_5, trg_signoff_11, flat |
-| Port budgets | 65% in, 45% out, 40% on AHB-Lite | pass at both levels | corr_signoff_5, trg_signoff_11 |
-| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.186 ns against 10.666 ns, and up to 0.522 ns below the -min of 0 ns (open after three attempts) | trg_signoff_10, flat, trg_budget_1 |
-| Partition utilization | 50% at 2.5:1 | 50.42% routed, core 427.80 x 1,068.96 um, die 437.00 x 1,079.84 um | corr_signoff_5 |
-| Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_5, trg_signoff_11 |
+| Sample clock, top | as above | +0.272 ns on the partition's views (func, ss); flat +0.261 ns | trg_signoff_12a, flat |
+| Hold | 50 ps uncertainty, also at ff_n40C_1v95 | partition +0.051 ns; top +0.012 ns on the views; flat +0.294 ns at ss, +0.012 ns at ff | corr_signoff_7, trg_signoff_12a, flat |
+| Port budgets | 65% in, 45% out, 40% on AHB-Lite | pass at both levels | corr_signoff_7, trg_signoff_12a |
+| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.199 ns against 10.666 ns, and up to 0.338 ns below the -min of 0 ns (open after three attempts) | flat on trg_signoff_12, trg_budget_1 |
+| Partition utilization | 50% at 2.5:1 | 50.42% routed, core 427.80 x 1,068.96 um, die 437.00 x 1,079.84 um | corr_signoff_7 |
+| Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_7, trg_signoff_12a |
 | Channels between partitions | at most 30 um | 10.12 um | trg_signoff_2 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_5, make measure on trg_signoff_10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top, before the repair, 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_7, make measure on trg_signoff_10 |
 | DRC and LVS | none | 0 DRC and LVS clean at both levels | corr_signoff_5, trg_signoff_11 |
-| Trigger latency | at most 14 cycles | 13 cycles | trg_signoff_11 |
-| Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle | trg_signoff_11 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% | corr_signoff_5, trg_signoff_11 |
-| Mutants | 85% of all, 70% of control | partition's own bench 30/30 and 20/20; top 27/30 and 19/20 | corr_signoff_5, trg_signoff_11 |
+| Trigger latency | at most 14 cycles | 13 cycles (before the repair) | trg_signoff_11 |
+| Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle (before the repair) | trg_signoff_11 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% (before the repair) | corr_signoff_7, trg_signoff_11 |
+| Mutants | 85% of all, 70% of control | partition's own bench 30/30 and 20/20; top 27/30 and 19/20 (before the repair) | corr_signoff_7, trg_signoff_11 |
 | Template length | 24 to 32 taps, size-driven | 24 taps | first synthesis |
-| Partition size | about 19,000 cells | 26,354 logic cells at synthesis, 31,024 placed | corr_signoff_5 |
-| Top's own size | about 15,000 cells | 41,801 logic cells at synthesis, 57,407 placed | trg_signoff_11 |
+| Partition size | about 19,000 cells | 26,354 logic cells at synthesis, 31,024 placed | corr_signoff_7 |
+| Top's own size | about 15,000 cells | 41,686 logic cells at synthesis, 57,505 placed after the ECO stage | trg_eco_10 |
 
-`signoff run` gives SIGNOFF PASS on both levels: the partition
-(corr_signoff_5, 28 checks, and `signoff run --release` with 29) and the top
-(trg_signoff_11, 30 checks, and `signoff run --release` with 31 in
-trg_release_1), with no pending row in use for either. The top's ECO stage
-(`flow/pastor_trg/eco.tcl`) runs three passes on the routed top: it balances
-the port taps, resizes in place the driver of every net over the slew limit
-(the long load bus nets that the route's diodes had loaded), and repairs the
-clk inputs' hold 0.15 ns below their budget for flat timing; 425 slew pins
-and 2 antenna nets went to 0 (trg_eco_9). The first pass of trg_eco_9 is
-the database of trg_eco_8, made by the same script at the same thread
-count; make's own run of that pass was not repeated. On this layout the
-project's measurement, scan shift and four-state runs pass, each fails on
-its bad input as it must, and flat timing meets setup and hold in both
-modes at ss_100C_1v60 and ff_n40C_1v95. What is open:
+`signoff run` gives SIGNOFF PASS on the partition (corr_signoff_7, 28
+checks, with the figures of corr_signoff_5; `signoff run --release` passed
+29 checks in corr_signoff_5, whose layout the rebuild repeats). The top with the
+LINK read repair is not signed off. Its layout, logic and timing checks
+(trg_signoff_12a) pass but for clocks: the clock slew at tt_025C_1v80 is
+150.48 ps against 150 ps on 2 of 2,671 clock pins, at the far registers of
+one leaf of the result capture tree, and stands in `signoff/pending` until
+an ECO on the routed top splits that leaf. DRC, LVS and the function checks
+of the new layout are those of its whole run, trg_signoff_12. The top before
+the repair passed every check (trg_signoff_11, 30 checks, and `--release`
+with 31 in trg_release_1), but its layout no longer matches the RTL. The
+top's ECO stage (`flow/pastor_trg/eco.tcl`) runs three passes on the routed
+top: it balances the port taps, resizes in place the driver of every net
+over the slew limit (the long load bus nets that the route's diodes had
+loaded), and repairs the clk inputs' hold 0.15 ns below their budget for
+flat timing; 393 slew pins went to 0 (trg_eco_10), after the antenna rounds
+of the route stage had taken 166 nets over the ratio to 0. On this layout
+the project's scan shift and four-state runs pass, each fails on its bad
+input as it must, and flat timing meets setup and hold in both modes at
+ss_100C_1v60 and ff_n40C_1v95; it fails on the result budget alone, and its
+slack bad input (`make flat-slack-bad`) fails on slack as it must. The
+measurement script needs the power of trg_signoff_12 and has not run on
+this layout. What is open:
 
-- the partition's result budget: flat timing fails on it. The top side of
-  the results group takes up to 11.186 ns against the 10.666 ns of its
-  share, the partition side 2.161 ns, 13.347 ns together against the
-  13.333 ns period, and the top's late result capture clock breaks the -min
-  of 0 at the result pins by up to 0.522 ns ("Pastor-TRG timing budgets",
+- the partition's result budget: flat timing fails on it (a row of
+  `signoff/pending`). The top side of the results group takes up to
+  11.199 ns against the 10.666 ns of its share, the partition side
+  2.161 ns, 13.360 ns together against the 13.333 ns period, and the top's
+  late result capture clock breaks the -min of 0 at the result pins by up
+  to 0.338 ns ("Pastor-TRG timing budgets",
   section 4). Three attempts have missed it: 85% outside on the partition
   (its result ports missed setup by 0.371 ns), the top's 0.60 ns result
   skew, and later result branches with hold repair against the -min on the
   routed top (trg_budget_1, top side 11.931 ns after repair, run record
   "Top result budget"). It stays open, and would close with a spare
   pipeline cycle in stage n+7, which the frozen RTL does not have;
+- the top's clock slew at tt_025C_1v80 above;
 - the worst slew of the top is 0.749 ns against 0.75 ns, so its margin is
   thin;
 - the partition's power at sign-off is that of its own testbench (28.57 mW
   of random windows and loads), a stress case rather than the workload's
   15.18 mW, and the top counts each partition at that figure;
 - the cell counts, which exceed the estimates at both levels.
+
+Both ECO levels were made on the frozen databases of trg_signoff_11 and
+corr_signoff_5, before the LINK read repair, which the envelope patch now
+carries too. The revised partition does not change with it. The revised top
+of trg_feco_12m holds the old LINK read line, so it no longer matches the
+revised RTL, and it must be made again on the frozen top of trg_eco_10,
+which has not been done. Its figures below are those of the top before the
+repair. `make eco-partition` was started again from the rebuilt partition
+and had not finished when this was written.
 
 The table below gives the targets of the envelope ECO against the sign-off
 of each ECO level: the partition's corr_feco_9 (commit eab3277, SIGNOFF PASS,
@@ -155,12 +181,14 @@ each level, the instance counts and the figures before and after.
 
 Release 1.0 is not named. Its bar is a clean-checkout `make signoff` with
 SIGNOFF PASS on every configuration, frozen and ECO, and `signoff run
---release` on each. The frozen levels pass `--release` (corr_signoff_5,
-trg_release_1) and so does the ECO partition (corr_feco_release_1), but the
-ECO top fails its sign-off and `--release` (trg_feco_12m,
-trg_feco_release_1) on the detours above, and no clean-checkout `make
-signoff` has run since commit 4a260c3; it rebuilds every level and takes
-over ten hours.
+--release` on each. The partition passes `--release` (corr_signoff_5), and
+so does the ECO partition (corr_feco_release_1). The frozen top passed it
+before the LINK read repair (trg_release_1); the top with the repair is not
+signed off (its clock slew above), and `--release` has not been run on it.
+The ECO top fails its sign-off and `--release` (trg_feco_12m,
+trg_feco_release_1) on the detours above and must be made again on the
+repaired top. No clean-checkout `make signoff` has run since commit
+4a260c3; it rebuilds every level and takes over ten hours.
 
 ## Layout of the repository
 
