@@ -72,7 +72,7 @@ MAX_LAYER    := met5
 SCAN_CHAINS  := clk:24:6 hclk:30:2
 PLACE_DENSITY := 0.45
 LEVEL_THREADS := 12
-FINAL_SOURCE  := 6_3_eco
+FINAL_SOURCE  := 6_4_clock
 else
 $(error DESIGN must be pastor_corr or pastor_trg)
 endif
@@ -228,6 +228,14 @@ $(OUT)/6_3_eco.odb: flow/eco.tcl flow/common.tcl flow/report.tcl $(OUT)/6_2_rout
     $(SDC_FILE) $(MACRO_LIBS) $(OUT)/settings.env
 	$(call stage,ECO_PASS=1 $(OPENROAD) -log $(OUT)/6_3_eco_1.log flow/eco.tcl > /dev/null && \
 	  ECO_PASS=2 $(OPENROAD) -log $(OUT)/6_3_eco.log flow/eco.tcl > /dev/null)
+endif
+
+# The top's leaf clock drivers that the tree builder left far from their
+# registers are moved to them on the routed database.
+ifeq ($(DESIGN),pastor_trg)
+$(OUT)/6_4_clock.odb: flow/pastor_trg/clock_leaf.tcl flow/common.tcl flow/report.tcl \
+    $(OUT)/6_3_eco.odb $(SDC_FILE) $(MACRO_LIBS) $(OUT)/settings.env
+	$(call stage,$(OPENROAD) -log $(OUT)/6_4_clock.log flow/pastor_trg/clock_leaf.tcl > /dev/null)
 endif
 
 # The final database and its GDS are the names that sign-off reads.

@@ -521,6 +521,13 @@ all port registers, for every tap more than 0.15 ns off it. In trg_eco_7
 five cells changed, and the port skew at sign-off is 0.322 ns (run
 trg_signoff_8).
 
+The tree builder may leave a leaf buffer away from the registers that it
+drives. A leaf driver more than 200 um from the box of its registers is
+moved to the box centre on the routed top (``flow/pastor_trg/clock_leaf.tcl``,
+after the ECO stage), and its two nets are routed again. In trg_route_15 one
+result capture leaf lay 217 um off, and its wire took the clock slew of its
+far registers to 150.48 ps at tt_025C_1v80 against 150 ps.
+
 The arrivals are balanced on nominal delays at ss_100C_1v60, with placement
 estimates of the wires. The target is the latest tap mean of the first pass.
 Padding cells (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s18_2``

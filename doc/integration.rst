@@ -174,18 +174,18 @@ block.
 Every port budget of the block counts from the mean arrival of its clock at
 the block's own registers (``at_mean_arrival`` in the SDC), not from the
 clock pin, so a chip-level budget must add that arrival to the times at the
-pins. It is listed below for the frozen top on its routed tree, from flat
-timing of trg_signoff_12 at the two corners that flat timing runs. The skew
-of the top's ``clk`` registers is 1.241 ns at ss_100C_1v60.
+pins. It is listed below for the frozen top on its routed tree
+(trg_signoff_13a). The skew of the top's ``clk`` registers is 1.241 ns at
+ss_100C_1v60 in flat timing.
 
 .. table:: Mean clock arrival at the block's registers (ns)
 
-   =====  ============  ============
-   Clock  ss_100C_1v60  ff_n40C_1v95
-   =====  ============  ============
-   clk    5.741         2.075
-   hclk   1.546         0.584
-   =====  ============  ============
+   =====  ============  ============  ============
+   Clock  ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+   =====  ============  ============  ============
+   clk    5.741         3.186         2.076
+   hclk   1.546         0.873         0.584
+   =====  ============  ============  ============
 
 6 Port budgets
 ==============
@@ -221,11 +221,11 @@ budgets", sections 4 and 7, and in ``pastor_corr_budgets.txt``.
 .. table:: Partition budgets in func (T = 13.333 ns)
 
    ==========================  =======  ============================================
-   Ports                       Share    Flat timing (corr_signoff_7, trg_signoff_12)
+   Ports                       Share    Flat timing (corr_signoff_7, trg_signoff_13)
    ==========================  =======  ============================================
-   ``win_*``, test pins        50% in   holds, worst margin 2.991 ns
+   ``win_*``, test pins        50% in   holds, worst margin 2.990 ns
    ``ld_*``                    70% in   holds, worst margin 1.173 ns
-   ``rst_n``                   50% in   holds, worst margin 0.324 ns
+   ``rst_n``                   50% in   holds, worst margin 0.323 ns
    ``res_*``                   80% out  broken: top side 11.199 ns against 10.666 ns,
                                         and 0.338 ns below the -min of 0
    ``scan_in``, ``scan_out``   60%      holds, worst margin 2.155 ns
@@ -239,7 +239,7 @@ In shift every partition port takes 60% of 40 ns.
 The block meets setup and hold in both modes at ss_100C_1v60 and
 ff_n40C_1v95 in flat timing across both levels, with the top, all four
 partitions and the parasitics of both levels' sign-off runs. The figures of
-the frozen design are listed below (trg_signoff_12 with corr_signoff_7).
+the frozen design are listed below (trg_signoff_13 with corr_signoff_7).
 
 .. table:: Flat timing of the frozen design (ns)
 
@@ -303,10 +303,9 @@ supply connection.
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   Frozen top                      the top with the LINK read repair (trg_eco_10) fails the clock
-                                   slew limit of 150 ps at tt_025C_1v80 on 2 clock pins
-                                   (150.48 ps, trg_signoff_12a); its drop, power and function
-                                   checks are not yet judged
+   Frozen top                      the top with the LINK read repair (trg_clock_1) passes its
+                                   layout and timing checks (trg_signoff_13a); its drop, power,
+                                   deck and function checks are not yet judged
    Revised top                     must be made again on the repaired frozen top; before the
                                    repair it was not signed off: trg_feco_12m routes clean and passes equiv,
                                    gatesim, the benches and the macro check, and fails on the

@@ -202,6 +202,10 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_signoff\_   sign-off,     +0.272     0.000      +0.012     0           \-         \-          \-      trg_eco_10, layout and timing
    12a             partial                                                                                   checks: clock slew 150.48 ps at tt
                                                                                                              on 2 pins, the rest pass
+   trg_clock_1     clock leaf    +0.275     0.000      +0.013     0           0          \-          \-      result capture leaf driver moved
+                                                                                                             217 um to its registers, 2 nets
+   trg_signoff\_   sign-off,     +0.272     0.000      +0.012     0           \-         \-          \-      trg_clock_1, layout and timing
+   13a             partial                                                                                   checks: clock slew 131.83 ps, pass
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

@@ -583,14 +583,14 @@ The top's stages took the times below (``build/pastor_trg/runtimes.txt``).
    =====================  ========  ==========================================
 
 The flow's figures use its own extraction. Flat timing on the parasitics of
-trg_signoff_12 and corr_signoff_7 (``make flat``, ``FLAT_SOURCE=signoff``)
-meets setup and hold in both modes at both corners, with every driver
+trg_signoff_13 and corr_signoff_7 (``make flat``, ``FLAT_SOURCE=signoff``),
+on the layout of the clock leaf stage below, meets setup and hold in both modes at both corners, with every driver
 annotated. It fails on the result budget only, as before: the top side
 takes up to 11.199 ns against 10.666 ns (``u_corr0/res_tag`` at
 ss_100C_1v60), and the top needs up to 0.338 ns below the -min of 0 ns
 (``u_corr3/res_energy[16]``).
 
-.. table:: Flat timing of trg_signoff_12 (ns)
+.. table:: Flat timing of trg_signoff_13 (ns)
 
    ======  ============  =========  ========
    Mode    Corner        Setup WNS  Hold WNS
@@ -605,8 +605,11 @@ Flat clocks at ss_100C_1v60 are 5.741 / 1.241 ns (mean / skew) at the top's
 registers, 5.353 to 5.366 / 0.384 ns in the partitions, 5.311 / 0.217 ns at
 the SRAMs and 1.546 / 0.133 ns for ``hclk``.
 
-``make flat-slack-bad`` ran on the same inputs and failed as it must, with
-the budget table of the flat run's func session unchanged::
+The same run on the parasitics of trg_signoff_12, before the clock leaf
+stage, gave the same figures to the picosecond but for two budget margins
+(``rst_n`` 0.324 ns, the window group 2.991 ns). ``make flat-slack-bad`` ran
+on both and failed as it must, each time with the budget table of the flat
+run's func session unchanged::
 
     FAIL  setup WNS -13.579 ns, TNS -3021.060 ns over 489 endpoints, worst at hrdata[2]_reg/D
     flat_timing.tcl failed on setup slack with the budgets intact, as it must
@@ -622,15 +625,29 @@ jobs, ``--only`` in a folder of its own), and all passed but clocks::
 The pin hangs on ``clknet_3_4_0_clk_result024383``, a leaf of the result
 capture tree whose driver (``clkbuf_3_4_0_clk_result024383``, clkbuf_16)
 the tree builder placed at x = 495 um, while its 12 registers lie at x = 176
-to 276 um. The wire sets the slew, so a larger driver cannot help. A split
-of the leaf near its far registers, or the buffer moved to them, by an ECO
-on the routed top is the fix; it has not been made, and the miss stands in
-``signoff/pending`` with its figure.
+to 276 um, 217 um from the driver. The wire sets the slew, so a larger
+driver cannot help. Of the 317 leaves of the top, the next farthest lies
+140 um from its registers' box.
 
-.. table:: Top figures of trg_signoff_11 and trg_signoff_12a
+A last stage on the routed top (``flow/pastor_trg/clock_leaf.tcl``, run
+trg_clock_1, 236 s) moves every leaf driver more than 200 um from its
+registers' box to the box centre, legalizes it with every other cell
+locked, and routes its two nets again. It moved this one buffer (13.7 um of
+legalization) and routed 2 nets with 0 violations and 0 antenna nets. The
+flow's figures did not move (setup +0.275 ns at ss, hold +0.013 ns at ff).
+The stopped whole run trg_signoff_12 was started again on this layout as
+trg_signoff_13, with ``signoff/pending`` without the clock slew row, and
+its layout and timing checks alone (trg_signoff_13a) pass: the clock slew
+at tt_025C_1v80 is now 131.83 ps at ``u_norm0.margin_carry[14]_reg/CLK``,
+setup +0.27212 ns and hold +0.012096 ns. Its clocks check failed only on
+the pending row, which it read before the row was removed::
+
+    fail pending/slew/*/tt_025C_1v80: nothing fails under the pending row pastor_trg:clocks:slew/*/tt_025C_1v80: remove the row
+
+.. table:: Top figures of trg_signoff_11 and trg_signoff_13a
 
    ===================================  ====================  ====================
-   Figure                               trg_signoff_11        trg_signoff_12a
+   Figure                               trg_signoff_11        trg_signoff_13a
    ===================================  ====================  ====================
    Setup WNS func, ss / tt / ff         +0.132 / +2.427 /     +0.272 / +2.517 /
                                         +3.085 ns             +3.140 ns
@@ -640,13 +657,15 @@ on the routed top is the fix; it has not been made, and the miss stands in
                                         +11.817 ns            +12.048 ns
    Slew pins over 0.75 ns, worst        0, 0.749 ns           0, 0.749 ns
    Antenna nets                         0                     0
-   Clock slew, worst                    122.8 ps              150.48 ps (tt)
+   Clock slew, worst                    122.8 ps              131.83 ps (tt)
+   Port skew at clk, ss                 0.288 ns              0.242 ns
    ===================================  ====================  ====================
 
-The project's own runs on this layout (``FLAT_SOURCE=signoff``,
-``SIM_STAGE=6_final``, on trg_signoff_12's folder) gave these results.
+The project's own runs on the layout of trg_clock_1 (``FLAT_SOURCE=signoff``,
+``SIM_STAGE=6_final``, on trg_signoff_13's folder) gave these results. The
+same runs on the layout before the clock leaf stage gave the same results.
 
-.. table:: Project scripts on trg_signoff_12
+.. table:: Project scripts on trg_signoff_13
 
    ================  ======  ==============================================
    Script            Result  Figures
@@ -657,7 +676,7 @@ The project's own runs on this layout (``FLAT_SOURCE=signoff``,
    flat-bad          pass    fails on its bad input, as it must
    flat-budget-bad   pass    fails on its bad budget, as it must
    flat-slack-bad    pass    fails on setup slack with the budgets intact
-   measure           not     needs the power of trg_signoff_12
+   measure           not     needs the power of trg_signoff_13
                      run
    measure-bad       not     as above
                      run

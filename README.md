@@ -25,25 +25,25 @@ figure and the run that measured it (runs are listed in "Pastor-TRG run list"
 under `runs/`). The partition figures come from its rebuild at commit
 5aa7e48 (corr_signoff_5, rebuilt unchanged as corr_signoff_6 and, at commit
 1af71fd, as corr_signoff_7). The top's come from its build by `make` at
-commit 1af71fd on those views (route trg_route_15, ECO stage trg_eco_10),
-on the RTL of the freeze (commit ab17e40) with the LINK read repair of
-commit 1af71fd. They were judged by trg_signoff_12a, a run of the layout,
-logic and timing checks in a folder of its own, and by flat timing on the
-parasitics of trg_signoff_12, the whole run on the same layout. Figures of
-the function, power and drop checks, which trg_signoff_12 had not reached
-when they were written, are those of trg_signoff_11 on the layout before
-the repair, and are marked so. SRAM timing rests on its typical-only model,
+commit 1af71fd on those views (route trg_route_15, ECO stage trg_eco_10,
+clock leaf stage trg_clock_1), on the RTL of the freeze (commit ab17e40)
+with the LINK read repair of commit 1af71fd. They were judged by
+trg_signoff_13a, a run of the layout and timing checks in a folder of its
+own, and by flat timing on the parasitics of trg_signoff_13, the whole run
+on the same layout. Figures of the function, power, drop and deck checks,
+which trg_signoff_13 had not reached when they were written, are those of
+trg_signoff_11 on the layout before the repair, and are marked so. SRAM timing rests on its typical-only model,
 so paths through the SRAMs are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Sample clock, partition | 13.333 ns at ss_100C_1v60, 5% OCV, 400 ps setup uncertainty | setup +0.506 ns extracted (func, ss); +1.378 ns tt, +1.727 ns ff | corr_signoff_5 |
-| Sample clock, top | as above | +0.272 ns on the partition's views (func, ss); flat +0.261 ns | trg_signoff_12a, flat |
-| Hold | 50 ps uncertainty, also at ff_n40C_1v95 | partition +0.051 ns; top +0.012 ns on the views; flat +0.294 ns at ss, +0.012 ns at ff | corr_signoff_7, trg_signoff_12a, flat |
-| Port budgets | 65% in, 45% out, 40% on AHB-Lite | pass at both levels | corr_signoff_7, trg_signoff_12a |
-| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.199 ns against 10.666 ns, and up to 0.338 ns below the -min of 0 ns (open after three attempts) | flat on trg_signoff_12, trg_budget_1 |
+| Sample clock, top | as above | +0.272 ns on the partition's views (func, ss); flat +0.261 ns | trg_signoff_13a, flat on trg_signoff_13 |
+| Hold | 50 ps uncertainty, also at ff_n40C_1v95 | partition +0.051 ns; top +0.012 ns on the views; flat +0.294 ns at ss, +0.012 ns at ff | corr_signoff_7, trg_signoff_13a, flat on trg_signoff_13 |
+| Port budgets | 65% in, 45% out, 40% on AHB-Lite | pass at both levels | corr_signoff_7, trg_signoff_13a |
+| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.199 ns against 10.666 ns, and up to 0.338 ns below the -min of 0 ns (open after three attempts) | flat on trg_signoff_13, trg_budget_1 |
 | Partition utilization | 50% at 2.5:1 | 50.42% routed, core 427.80 x 1,068.96 um, die 437.00 x 1,079.84 um | corr_signoff_7 |
-| Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_7, trg_signoff_12a |
+| Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_7, trg_signoff_13a |
 | Channels between partitions | at most 30 um | 10.12 um | trg_signoff_2 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top, before the repair, 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_7, make measure on trg_signoff_10 |
 | DRC and LVS | none | 0 DRC and LVS clean at both levels | corr_signoff_5, trg_signoff_11 |
@@ -58,12 +58,13 @@ so paths through the SRAMs are estimates.
 `signoff run` gives SIGNOFF PASS on the partition (corr_signoff_7, 28
 checks, with the figures of corr_signoff_5; `signoff run --release` passed
 29 checks in corr_signoff_5, whose layout the rebuild repeats). The top with the
-LINK read repair is not signed off. Its layout, logic and timing checks
-(trg_signoff_12a) pass but for clocks: the clock slew at tt_025C_1v80 is
-150.48 ps against 150 ps on 2 of 2,671 clock pins, at the far registers of
-one leaf of the result capture tree, and stands in `signoff/pending` until
-an ECO on the routed top splits that leaf. DRC, LVS and the function checks
-of the new layout are those of its whole run, trg_signoff_12. The top before
+LINK read repair is not yet signed off. Its layout and timing checks pass
+(trg_signoff_13a) once a last stage (`flow/pastor_trg/clock_leaf.tcl`) has
+moved one leaf buffer of the result capture tree, which the tree builder
+had left 217 um from its registers, to them: the clock slew at
+tt_025C_1v80 fell from 150.48 ps (trg_signoff_12a, against 150 ps) to
+131.83 ps, and setup and hold did not move. DRC, LVS and the function
+checks of the new layout are those of its whole run, trg_signoff_13. The top before
 the repair passed every check (trg_signoff_11, 30 checks, and `--release`
 with 31 in trg_release_1), but its layout no longer matches the RTL. The
 top's ECO stage (`flow/pastor_trg/eco.tcl`) runs three passes on the routed
@@ -72,12 +73,11 @@ over the slew limit (the long load bus nets that the route's diodes had
 loaded), and repairs the clk inputs' hold 0.15 ns below their budget for
 flat timing; 393 slew pins went to 0 (trg_eco_10), after the antenna rounds
 of the route stage had taken 166 nets over the ratio to 0. On this layout
-the project's scan shift and four-state runs pass, each fails on its bad
-input as it must, and flat timing meets setup and hold in both modes at
-ss_100C_1v60 and ff_n40C_1v95; it fails on the result budget alone, and its
-slack bad input (`make flat-slack-bad`) fails on slack as it must. The
-measurement script needs the power of trg_signoff_12 and has not run on
-this layout. What is open:
+flat timing meets setup and hold in both modes at ss_100C_1v60 and
+ff_n40C_1v95 and fails on the result budget alone, and its bad inputs,
+`make flat-slack-bad` among them, fail as they must. The scan shift and
+four-state runs and the measurement are listed in the run record "Top
+sign-off runs"; the measurement needs the power of trg_signoff_13. What is open:
 
 - the partition's result budget: flat timing fails on it (a row of
   `signoff/pending`). The top side of the results group takes up to
@@ -91,7 +91,6 @@ this layout. What is open:
   routed top (trg_budget_1, top side 11.931 ns after repair, run record
   "Top result budget"). It stays open, and would close with a spare
   pipeline cycle in stage n+7, which the frozen RTL does not have;
-- the top's clock slew at tt_025C_1v80 above;
 - the worst slew of the top is 0.749 ns against 0.75 ns, so its margin is
   thin;
 - the partition's power at sign-off is that of its own testbench (28.57 mW
@@ -229,7 +228,8 @@ the synthesized top, and the SRAM input check (and its bad input). It took
 Each level is built by stage with `make DESIGN=pastor_corr gds` and
 `make DESIGN=pastor_trg gds` (floorplan, scan, grid, placement, clock tree,
 global route with antenna repair, detailed route, the ECO stage, fill, GDS;
-the top's ECO stage balances its port taps and repairs hold). Each stage
+the top's ECO stage balances its port taps and repairs hold, and a last
+stage moves far clock leaf drivers to their registers). Each stage
 writes a checkpoint under `build/<level>/`, runs on a pinned thread count (8
 for the partition, 12 for the top, which is built after it), and is run
 again only when the content of its inputs changes. The top reads the
