@@ -29,9 +29,9 @@ commit 1af71fd on those views (route trg_route_15, ECO stage trg_eco_10,
 clock leaf stage trg_clock_1), on the RTL of the freeze (commit ab17e40)
 with the LINK read repair of commit 1af71fd. They were judged by
 trg_signoff_13a, a run of the layout and timing checks in a folder of its
-own, and by flat timing on the parasitics of trg_signoff_13, the whole run
-on the same layout. Figures of the function, power, drop and deck checks,
-which trg_signoff_13 had not reached when they were written, are those of
+own, and by trg_signoff_13, the whole run on the same layout, with flat
+timing on its parasitics. Figures of the function, power and drop checks,
+which trg_signoff_13 had not ended when they were written, are those of
 trg_signoff_11 on the layout before the repair, and are marked so. SRAM timing rests on its typical-only model,
 so paths through the SRAMs are estimates.
 
@@ -46,7 +46,7 @@ so paths through the SRAMs are estimates.
 | Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_7, trg_signoff_13a |
 | Channels between partitions | at most 30 um | 10.12 um | trg_signoff_2 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top, before the repair, 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_7, make measure on trg_signoff_10 |
-| DRC and LVS | none | 0 DRC and LVS clean at both levels | corr_signoff_5, trg_signoff_11 |
+| DRC and LVS | none | 0 DRC and LVS clean at both levels | corr_signoff_7, trg_signoff_13 |
 | Trigger latency | at most 14 cycles | 13 cycles (before the repair) | trg_signoff_11 |
 | Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle (before the repair) | trg_signoff_11 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% (before the repair) | corr_signoff_7, trg_signoff_11 |
@@ -63,8 +63,10 @@ LINK read repair is not yet signed off. Its layout and timing checks pass
 moved one leaf buffer of the result capture tree, which the tree builder
 had left 217 um from its registers, to them: the clock slew at
 tt_025C_1v80 fell from 150.48 ps (trg_signoff_12a, against 150 ps) to
-131.83 ps, and setup and hold did not move. DRC, LVS and the function
-checks of the new layout are those of its whole run, trg_signoff_13. The top before
+131.83 ps, and setup and hold did not move. Its whole run, trg_signoff_13,
+found 0 DRC errors, LVS clean and every bench run passing; its other
+function checks and the power and drop checks had not ended when this was
+written. The top before
 the repair passed every check (trg_signoff_11, 30 checks, and `--release`
 with 31 in trg_release_1), but its layout no longer matches the RTL. The
 top's ECO stage (`flow/pastor_trg/eco.tcl`) runs three passes on the routed
