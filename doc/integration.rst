@@ -20,9 +20,9 @@ the revision unless a figure says otherwise. Figures of the revision are
 given where its runs exist. Elsewhere they are those of the frozen design,
 and each names the run that made it.
 
-The frozen partition is signed off (corr_signoff_7). The frozen top with
-the LINK read repair is not yet signed off, and neither is the revised top
-(section 10). The revised partition is signed off (corr_feco_9).
+The frozen design with the LINK read repair is signed off at both levels
+(corr_signoff_7 and trg_signoff_13). Of the revision, the partition is
+signed off (corr_feco_9) and the top is not (section 10).
 
 2 Hand-off
 ==========
@@ -129,14 +129,13 @@ each SRAM's typical power, so they are estimates.
    Rail      Top at partition    Partition own  Sum     Run
              pins %              %              %
    ========  ==================  =============  ======  ============================================
-   ``VPWR``  0.866               0.020          0.886   ``make measure`` on trg_signoff_10 and
-                                                        corr_signoff_5, the top before the LINK
-                                                        read repair
+   ``VPWR``  0.866               0.020          0.886   ``make measure`` on trg_signoff_13 and
+                                                        corr_signoff_7
    ``VGND``  0.856               0.014          0.870   as above
    ========  ==================  =============  ======  ============================================
 
-The block before the LINK read repair drew 200.60 mW at tt_025C_1v80 in the
-workload of its sign-off (trg_signoff_10), with each partition at the 28.57 mW of its own testbench,
+The block draws 200.36 mW at tt_025C_1v80 in the workload of its sign-off
+(trg_signoff_13), with each partition at the 28.57 mW of its own testbench,
 which is a stress case. The revised partition draws 29.17 mW in its sign-off
 run (corr_feco_9) and its own worst drop is 0.021%. The revised top draws
 203.20 mW in its sign-off run (trg_feco_12m), which is not signed off, and
@@ -303,9 +302,6 @@ supply connection.
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   Frozen top                      the top with the LINK read repair (trg_clock_1) passes its
-                                   layout and timing checks (trg_signoff_13a); its drop, power,
-                                   deck and function checks are not yet judged
    Revised top                     must be made again on the repaired frozen top; before the
                                    repair it was not signed off: trg_feco_12m routes clean and passes equiv,
                                    gatesim, the benches and the macro check, and fails on the

@@ -206,6 +206,8 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              217 um to its registers, 2 nets
    trg_signoff\_   sign-off,     +0.272     0.000      +0.012     0           \-         \-          \-      trg_clock_1, layout and timing
    13a             partial                                                                                   checks: clock slew 131.83 ps, pass
+   trg_signoff_13  sign-off      +0.272     0.000      +0.012     0           0          \-          73.68   trg_clock_1: SIGNOFF PASS, 30
+                                                                                                             checks, no pending row in use
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

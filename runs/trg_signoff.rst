@@ -614,9 +614,10 @@ run's func session unchanged::
     FAIL  setup WNS -13.579 ns, TNS -3021.060 ns over 489 endpoints, worst at hrdata[2]_reg/D
     flat_timing.tcl failed on setup slack with the budgets intact, as it must
 
-Run trg_signoff_12 judges the new layout with 8 jobs and ``--record``. Its
-layout, logic and timing checks were also run alone (trg_signoff_12a, 6
-jobs, ``--only`` in a folder of its own), and all passed but clocks::
+Run trg_signoff_12 was started on the new layout with 8 jobs and
+``--record``, and stopped once its layout, logic and timing checks, run alone
+(trg_signoff_12a, 6 jobs, ``--only`` in a folder of its own), had all passed
+but clocks::
 
     FAIL  clocks       14 of 16 items passed, 235 s
             fail slew/func/tt_025C_1v80: 150.48 ps (at most 150), u_norm0.margin_carry[29]_reg/CLK; 2 of 2671 pins over
@@ -676,12 +677,18 @@ same runs on the layout before the clock leaf stage gave the same results.
    flat-bad          pass    fails on its bad input, as it must
    flat-budget-bad   pass    fails on its bad budget, as it must
    flat-slack-bad    pass    fails on setup slack with the budgets intact
-   measure           not     needs the power of trg_signoff_13
-                     run
-   measure-bad       not     as above
-                     run
+   measure           pass    static drop 0.886% (VPWR), 0.870% (VGND)
+   measure-bad       pass    fails on its bad inputs, as it must
    scan-shift        pass    32 chains, 1,322 cycles, 0 mismatches
    scan-shift-bad    pass    fails on its bad input, as it must
    four-state        pass    no X or Z on the checked outputs after reset
    four-state-bad    pass    fails on its bad input, as it must
    ================  ======  ==============================================
+
+Run trg_signoff_13 gave SIGNOFF PASS with 30 checks passed and no row of
+``signoff/pending`` in use for the top: setup +0.272 ns and hold
++0.012 ns, 0 DRC errors, LVS clean, clock slew 131.83 ps, port skew
+0.242 ns, 200.36 mW on the workload at tt_025C_1v80, lines 100% and
+branches 99.6% covered, 27 of 30 mutants and 19 of 20 control mutants
+caught. It took 88 minutes with 10 jobs, beside the partition's envelope
+ECO. ``signoff run --release`` was not run on this layout.

@@ -30,9 +30,7 @@ clock leaf stage trg_clock_1), on the RTL of the freeze (commit ab17e40)
 with the LINK read repair of commit 1af71fd. They were judged by
 trg_signoff_13a, a run of the layout and timing checks in a folder of its
 own, and by trg_signoff_13, the whole run on the same layout, with flat
-timing on its parasitics. Figures of the function, power and drop checks,
-which trg_signoff_13 had not ended when they were written, are those of
-trg_signoff_11 on the layout before the repair, and are marked so. SRAM timing rests on its typical-only model,
+timing on its parasitics. SRAM timing rests on its typical-only model,
 so paths through the SRAMs are estimates.
 
 | Target | Requirement | Measured | Run |
@@ -45,30 +43,28 @@ so paths through the SRAMs are estimates.
 | Partition utilization | 50% at 2.5:1 | 50.42% routed, core 427.80 x 1,068.96 um, die 437.00 x 1,079.84 um | corr_signoff_7 |
 | Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_7, trg_signoff_13a |
 | Channels between partitions | at most 30 um | 10.12 um | trg_signoff_2 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top, before the repair, 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_7, make measure on trg_signoff_10 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_7, make measure on trg_signoff_13 |
 | DRC and LVS | none | 0 DRC and LVS clean at both levels | corr_signoff_7, trg_signoff_13 |
-| Trigger latency | at most 14 cycles | 13 cycles (before the repair) | trg_signoff_11 |
-| Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle (before the repair) | trg_signoff_11 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% (before the repair) | corr_signoff_7, trg_signoff_11 |
-| Mutants | 85% of all, 70% of control | partition's own bench 30/30 and 20/20; top 27/30 and 19/20 (before the repair) | corr_signoff_7, trg_signoff_11 |
+| Trigger latency | at most 14 cycles | 13 cycles | trg_signoff_13 |
+| Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle | trg_signoff_13 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% | corr_signoff_7, trg_signoff_13 |
+| Mutants | 85% of all, 70% of control | partition's own bench 30/30 and 20/20; top 27/30 and 19/20 | corr_signoff_7, trg_signoff_13 |
 | Template length | 24 to 32 taps, size-driven | 24 taps | first synthesis |
 | Partition size | about 19,000 cells | 26,354 logic cells at synthesis, 31,024 placed | corr_signoff_7 |
-| Top's own size | about 15,000 cells | 41,686 logic cells at synthesis, 57,505 placed after the ECO stage | trg_eco_10 |
+| Top's own size | about 15,000 cells | 41,686 logic cells at synthesis, 57,495 placed | trg_signoff_13 |
 
-`signoff run` gives SIGNOFF PASS on the partition (corr_signoff_7, 28
-checks, with the figures of corr_signoff_5; `signoff run --release` passed
-29 checks in corr_signoff_5, whose layout the rebuild repeats). The top with the
-LINK read repair is not yet signed off. Its layout and timing checks pass
-(trg_signoff_13a) once a last stage (`flow/pastor_trg/clock_leaf.tcl`) has
-moved one leaf buffer of the result capture tree, which the tree builder
-had left 217 um from its registers, to them: the clock slew at
-tt_025C_1v80 fell from 150.48 ps (trg_signoff_12a, against 150 ps) to
-131.83 ps, and setup and hold did not move. Its whole run, trg_signoff_13,
-found 0 DRC errors, LVS clean and every bench run passing; its other
-function checks and the power and drop checks had not ended when this was
-written. The top before
-the repair passed every check (trg_signoff_11, 30 checks, and `--release`
-with 31 in trg_release_1), but its layout no longer matches the RTL. The
+`signoff run` gives SIGNOFF PASS on both levels with the LINK read repair:
+the partition (corr_signoff_7, 28 checks, with the figures of corr_signoff_5,
+whose `signoff run --release` passed 29) and the top (trg_signoff_13, 30
+checks, with 200.36 mW on the workload), with no pending row in use for
+either. `--release` has not been run on the new top. Its layout passes once
+a last stage (`flow/pastor_trg/clock_leaf.tcl`) has moved one leaf buffer
+of the result capture tree, which the tree builder had left 217 um from its
+registers, to them: the clock slew at tt_025C_1v80 fell from 150.48 ps
+(trg_signoff_12a, against 150 ps) to 131.83 ps, and setup and hold did not
+move. The top before
+the repair passed every check (trg_signoff_11, and `--release` in
+trg_release_1), but its layout no longer matches the RTL. The
 top's ECO stage (`flow/pastor_trg/eco.tcl`) runs three passes on the routed
 top: it balances the port taps, resizes in place the driver of every net
 over the slew limit (the long load bus nets that the route's diodes had
@@ -78,8 +74,8 @@ of the route stage had taken 166 nets over the ratio to 0. On this layout
 flat timing meets setup and hold in both modes at ss_100C_1v60 and
 ff_n40C_1v95 and fails on the result budget alone, and its bad inputs,
 `make flat-slack-bad` among them, fail as they must. The scan shift and
-four-state runs and the measurement are listed in the run record "Top
-sign-off runs"; the measurement needs the power of trg_signoff_13. What is open:
+four-state runs pass, and the measurement is listed in the run record "Top
+sign-off runs". What is open:
 
 - the partition's result budget: flat timing fails on it (a row of
   `signoff/pending`). The top side of the results group takes up to
@@ -184,8 +180,8 @@ Release 1.0 is not named. Its bar is a clean-checkout `make signoff` with
 SIGNOFF PASS on every configuration, frozen and ECO, and `signoff run
 --release` on each. The partition passes `--release` (corr_signoff_5), and
 so does the ECO partition (corr_feco_release_1). The frozen top passed it
-before the LINK read repair (trg_release_1); the top with the repair is not
-signed off (its clock slew above), and `--release` has not been run on it.
+before the LINK read repair (trg_release_1); the top with the repair is
+signed off (trg_signoff_13), and `--release` has not been run on it.
 The ECO top fails its sign-off and `--release` (trg_feco_12m,
 trg_feco_release_1) on the detours above and must be made again on the
 repaired top. No clean-checkout `make signoff` has run since commit
