@@ -318,8 +318,12 @@ compares every field of THETA on every read. The runs below were extended.
 The partition bench sends a configuration beat with a random ``ENV_ALLOW``
 (half of them from 0 to 6) and one ignored code among the beats of every
 load. One in seven of its windows lies inside the bounds but for two to eight
-taps one step past them, beside its windows with one tap past, so that the
-outside count meets ``ENV_ALLOW`` from both sides.
+taps one step past them, so that the outside count meets ``ENV_ALLOW`` from
+both sides. Two in seven are probe windows, which take the taps in turn and
+put the probed tap on its lower bound, one step below it, on its upper bound
+and one step above it, with exactly ``ENV_ALLOW`` other taps one step
+outside. The probed tap alone then decides the envelope result, so every bit
+of every live bound is seen at the edge of the allowance.
 
 7.3 Runs
 --------

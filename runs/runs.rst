@@ -208,6 +208,13 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    13a             partial                                                                                   checks: clock slew 131.83 ps, pass
    trg_signoff_13  sign-off      +0.272     0.000      +0.012     0           0          \-          73.68   trg_clock_1: SIGNOFF PASS, 30
                                                                                                              checks, no pending row in use
+   trg_release_2   release       +0.272     0.000      +0.012     0           0          \-          \-      --release on trg_signoff_13's
+                                                                                                             layout: SIGNOFF PASS, 31 checks
+   corr_feco_10    sign-off      +0.611     0.000      +0.032     0           0          226,876     \-      make eco-partition end to end on
+                                                                                                             corr_signoff_7: SIGNOFF PASS, every
+                                                                                                             figure as corr_feco_9
+   corr_feco\_     release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_10: SIGNOFF
+   release_2                                                                                                 PASS, 30 checks
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

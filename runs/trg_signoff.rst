@@ -691,4 +691,19 @@ Run trg_signoff_13 gave SIGNOFF PASS with 30 checks passed and no row of
 0.242 ns, 200.36 mW on the workload at tt_025C_1v80, lines 100% and
 branches 99.6% covered, 27 of 30 mutants and 19 of 20 control mutants
 caught. It took 88 minutes with 10 jobs, beside the partition's envelope
-ECO. ``signoff run --release`` was not run on this layout.
+ECO.
+
+Run trg_release_2 is ``signoff run signoff/pastor_trg.toml --release -j 10``
+on the same layout, in a folder of its own and without ``--record``, at
+commit 1196c02. It gave SIGNOFF PASS with 31 checks in 100 minutes, beside
+the partition's envelope ECO. At the release bars the top's own bench passes
+its 16 runs, the mutants stay at 27 of 30 and 19 of 20, and the record
+check compares every figure with those that trg_signoff_13 recorded:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pastor_trg: 31 passed; not applicable: frozen, rebuilt, faults
+
+It passed with the project's row ``flat`` in ``signoff/pending``, whose key
+names no design.
