@@ -433,6 +433,7 @@ figures are listed below.
    pastor_corr   cf5e935  partition testbench         30 of 30    20 of 20     pass
    pastor_trg    ab17e40  top bench                   27 of 30    19 of 20     pass
    pastor_trg    0ce3f17  top bench                   27 of 30    19 of 20     pass
+   pastor_corr   9ca26c6  partition bench, revision   30 of 30    20 of 20     pass
    ============  =======  ==========================  ==========  ===========  ======
 
 The partition testbench also catches 30 of 30 and 20 of 20 in the draws of

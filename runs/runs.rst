@@ -215,6 +215,11 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              figure as corr_feco_9
    corr_feco\_     release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_10: SIGNOFF
    release_2                                                                                                 PASS, 30 checks
+   corr_feco_11    sign-off      +0.611     0.000      +0.032     0           0          226,876     \-      corr_feco_10's layout with the
+                                                                                                             probe windows in the bench: 30 of
+                                                                                                             30 mutants, SIGNOFF PASS
+   corr_feco\_     release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_11: SIGNOFF
+   release_3                                                                                                 PASS, 30 checks
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

@@ -19,7 +19,7 @@ pastor_corr_eco,exceptions,5
 pastor_corr_eco,hold_slack_ns,0.03177
 pastor_corr_eco,instances_changed,589
 pastor_corr_eco,period_ns,13.333
-pastor_corr_eco,power_mw,29.1693
+pastor_corr_eco,power_mw,29.1618
 pastor_corr_eco,setup_slack_ns,0.610541
 pastor_corr_eco,synth_cells,27160
 pastor_corr_eco,timed_endpoints,10716
