@@ -812,11 +812,12 @@ DEF. On the layout of trg_feco_12 (trg_feco_12m) the macro check passes.
 
 The incremental global route sends the touched nets that cross the spine
 under the partitions, or the channel between the SRAM columns, round the
-full gcells, and the routed top misses setup by 3.098 ns at ss_100C_1v60
-with 279 slew pins. Every way of routing those nets direct was stopped
-short of convergence, in the patch session (pin boxes, a global route
-without capacity) and in a repair session on the routed patch (run record
-"Top envelope ECO", sections 5 and 6): the wires of the frozen top leave no
-room there on any layer. The ECO top is therefore not signed off, and its
-best database is trg_feco_12m. The cause lies in the patch, which adds wire
-across the spine and the channel.
+full gcells. On the frozen top with the LINK read repair the routed ECO
+top misses setup by 5.115 ns at ss_100C_1v60 with 182 slew pins
+(trg_feco_17). On the earlier frozen top every way of routing those nets
+direct was stopped short of convergence, in the patch session (pin boxes,
+a global route without capacity) and in a repair session on the routed
+patch (run record "Top envelope ECO", sections 5 and 6): the wires of the
+frozen top leave no room there on any layer. The ECO top is therefore not
+signed off. The cause lies in the patch, which adds wire across the spine
+and the channel.

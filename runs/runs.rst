@@ -220,6 +220,17 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              30 mutants, SIGNOFF PASS
    corr_feco\_     release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_11: SIGNOFF
    release_3                                                                                                 PASS, 30 checks
+   trg_feco_17     top ECO       -5.115     \-         +0.016     GRT-0115    0          \-          \-      make eco-top on trg_clock_1 and the
+                                                                                                             views of corr_feco_10: clean route,
+                                                                                                             detours, 182 slew pins
+   corr_feco_12    sign-off      +0.611     0.000      +0.032     0           0          226,876     \-      corr_feco_11 again from a
+                                                                                                             configuration written in the tree:
+                                                                                                             SIGNOFF PASS, 29 checks
+   corr_feco\_     release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_12: SIGNOFF
+   release_4                                                                                                 PASS, 30 checks
+   trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
+                                                                                                             and LVS found no run of the partition
+                                                                                                             under the paths that the top names
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

@@ -57,15 +57,13 @@ so paths through the SRAMs are estimates.
 the partition (corr_signoff_7, 28 checks, with the figures of corr_signoff_5,
 whose `signoff run --release` passed 29) and the top (trg_signoff_13, 30
 checks, with 200.36 mW on the workload), with no pending row in use for
-either. `--release` has not been run on the new top. Its layout passes once
+either, and `signoff run --release` passes on both (corr_signoff_5 with 29
+checks, trg_release_2 with 31). The top's layout passes once
 a last stage (`flow/pastor_trg/clock_leaf.tcl`) has moved one leaf buffer
 of the result capture tree, which the tree builder had left 217 um from its
 registers, to them: the clock slew at tt_025C_1v80 fell from 150.48 ps
 (trg_signoff_12a, against 150 ps) to 131.83 ps, and setup and hold did not
-move. The top before
-the repair passed every check (trg_signoff_11, and `--release` in
-trg_release_1), but its layout no longer matches the RTL. The
-top's ECO stage (`flow/pastor_trg/eco.tcl`) runs three passes on the routed
+move. The top's ECO stage (`flow/pastor_trg/eco.tcl`) runs three passes on the routed
 top: it balances the port taps, resizes in place the driver of every net
 over the slew limit (the long load bus nets that the route's diodes had
 loaded), and repairs the clk inputs' hold 0.15 ns below their budget for
