@@ -67,8 +67,8 @@ The views of the frozen levels (GDS, LEF and Liberty of both levels, their
 netlists, SPEF and SDC) are written by ``make handoff-frozen`` into
 ``build/handoff_frozen/``.
 
-The revision's hand-off was written from the ECO partition of corr_feco_9,
-which is signed off, and the ECO top of trg_feco_12m, which is not (section
+The revision's hand-off is written from the ECO partition of corr_feco_11,
+which is signed off, and the ECO top of trg_feco_17, which is not (section
 10): its GDS and netlist are of a layout that misses setup at ss_100C_1v60
 and the slew limits on the nets that the revision rerouted. Its ``SOURCES``
 file names the commit that wrote it, and its ``MANIFEST`` the SHA-256 of
@@ -302,17 +302,16 @@ supply connection.
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   Revised top                     must be made again on the repaired frozen top; before the
-                                   repair it was not signed off: trg_feco_12m routes clean and passes equiv,
-                                   gatesim, the benches and the macro check, and fails on the
-                                   detours of its rerouted nets (setup -3.098 ns at ss_100C_1v60,
-                                   279 slew pins, 10 capacitance pins, clock slew 248 ps at
-                                   tt_025C_1v80, 5 antenna nets), after three kinds of attempt to
-                                   route them direct
-   Flat timing of the revision     fails with the revised top of trg_feco_12m: setup -3.098 ns at
-                                   ss_100C_1v60, and the load bus budget at ``ld_valid``
-   Hand-off of the revision        written from corr_feco_9 and trg_feco_12m, whose top is not
-                                   signed off and predates the LINK read repair
+   Revised top                     not signed off: trg_feco_17, made on the repaired frozen top,
+                                   routes clean and passes equiv, the benches and the macro
+                                   check, and fails on the detours of its rerouted load bus nets
+                                   (setup -5.115 ns at ss_100C_1v60, 182 slew pins, 9 capacitance
+                                   pins, 3 antenna nets); three kinds of attempt to route such
+                                   nets direct did not converge on the earlier frozen top
+   Flat timing of the revision     fails with the revised top of trg_feco_17: setup -5.545 ns at
+                                   ss_100C_1v60, and the load bus budget at ``ld_data[4]``
+   Hand-off of the revision        written from corr_feco_11 and trg_feco_17, whose top is not
+                                   signed off
    Result budget                   broken in every instance (section 6) after three attempts; it would
                                    close with a spare pipeline cycle in stage n+7
    Top slew margin                 worst slew of the frozen top 0.749 ns against 0.75 ns

@@ -9,9 +9,10 @@ field of THETA (bits 20:16, reset value 0, which keeps the frozen
 behaviour). It is sent to the partitions on load bus beat code 4 with every
 template load and becomes live at the swap, together with the coefficients
 and bounds. The revision was applied as a functional ECO to the signed
-databases of both levels: the partition of corr_signoff_5 and the top of
-trg_eco_9 (trg_signoff_11). The frozen RTL, scripts and targets are
-unchanged, and the revision is kept as the patch ``eco/envelope.patch``.
+databases of both levels with the LINK read repair: the partition of
+corr_signoff_7 and the top of trg_clock_1 (trg_signoff_13). The frozen RTL,
+scripts and targets are unchanged, and the revision is kept as the patch
+``eco/envelope.patch``.
 
 1 What changed
 ==============
@@ -31,12 +32,12 @@ envelope ECO").
    ====================  =================  =================
    Figure                Partition          Top
    ====================  =================  =================
-   Run                   corr_feco_9        trg_feco_12m
-   Cells added           327                187
+   Run                   corr_feco_12       trg_feco_17
+   Cells added           327                191
    Cells removed         21                 49
-   Cells resized         41                 14
-   Cells moved           200                5
-   Instances changed     589                255
+   Cells resized         41                 7
+   Cells moved           200                3
+   Instances changed     589                250
    (sign-off, goal
    under 1,000)
    ====================  =================  =================
@@ -45,14 +46,16 @@ envelope ECO").
 ============================
 
 The table below compares the sign-off of the frozen partition
-(corr_signoff_5) with that of the ECO partition (corr_feco_9). Both give
+(corr_signoff_7, whose figures are those of corr_signoff_5) with that of the
+ECO partition (corr_feco_12, whose layout figures are those of corr_feco_9
+and whose bench has the probe windows). Both give
 SIGNOFF PASS, so TNS is 0 in every mode and corner. Slack is the worst of
 setup, recovery and output setup, and of hold, removal and output hold.
 
 .. table:: Partition sign-off, frozen and ECO
 
    ===============================  ==================  ==================
-   Figure                           corr_signoff_5      corr_feco_9
+   Figure                           corr_signoff_7      corr_feco_12
    ===============================  ==================  ==================
    Verdict                          SIGNOFF PASS        SIGNOFF PASS
    Setup, func, ss / tt / ff        +0.506 / +1.378 /   +0.611 / +1.434 /
@@ -65,7 +68,7 @@ setup, recovery and output setup, and of hold, removal and output hold.
    Cells at synthesis               26,900              27,160
    Cell area                        223,154 um2         226,876 um2
    Wire length                      977,833 um          1,011,714 um
-   Power (own bench, tt)            28.57 mW            29.17 mW
+   Power (own bench, tt)            28.57 mW            29.16 mW
    Static drop (sign-off),          0.0199 / 0.0141 %   0.0213 / 0.0144 %
    VPWR / VGND
    DRC, antenna, LVS                0, 0, clean         0, 0, clean
@@ -79,42 +82,39 @@ loads, a stress case, as in the frozen sign-off.
 3 Top before and after
 ======================
 
-The table below compares the sign-off of the frozen top (trg_signoff_11,
-SIGNOFF PASS) with that of the ECO top (trg_feco_12m, SIGNOFF FAIL, 27
-checks passed), the best routed database of the ECO top: the layout of
-trg_feco_12 read back with the ECO partition's LEF. The ECO top is not
-signed off. Its misses come from the detours that the incremental global
-route gives the touched nets around the full spine ("Top envelope ECO",
-sections 5 to 8). trg_feco_12 itself (26 checks passed) failed the macro
-check as well, since its database kept the frozen partition master.
+The table below compares the sign-off of the frozen top (trg_signoff_13,
+SIGNOFF PASS) with that of the ECO top (trg_feco_17, SIGNOFF FAIL). The
+ECO top is not signed off. Its misses come from the detours that the
+incremental global route gives the touched load bus nets across the spine
+("Top envelope ECO", sections 5, 6 and 8).
 
 .. table:: Top sign-off, frozen and ECO
 
    ===============================  ==================  ==================
-   Figure                           trg_signoff_11      trg_feco_12m
+   Figure                           trg_signoff_13      trg_feco_17
    ===============================  ==================  ==================
    Verdict                          SIGNOFF PASS        SIGNOFF FAIL
-   Setup, func, ss / tt / ff        +0.132 / +2.427 /   -3.098 / +2.428 /
-                                    +3.085 ns           +3.086 ns
-   Setup, shift, ss / tt / ff       +8.909 / +10.959    +7.556 / +10.193
-                                    / +11.817 ns        / +11.399 ns
-   Hold, func and shift,            +0.247 / +0.065 /   +0.245 / +0.060 /
-   ss / tt / ff                     +0.012 ns           +0.010 ns
-   TNS, func, ss                    0                   -36 ns (23 of
+   Setup, func, ss / tt / ff        +0.272 / +2.517 /   -5.115 / +2.515 /
+                                    +3.140 ns           +3.140 ns
+   Setup, shift, ss / tt / ff       +9.543 / +11.309    +7.673 / +10.267
+                                    / +12.048 ns        / +11.405 ns
+   Hold, func and shift,            +0.294 / +0.084 /   +0.298 / +0.089 /
+   ss / tt / ff                     +0.012 ns           +0.015 ns
+   TNS, func, ss                    0                   -13.57 ns (8 of
                                                         8,002 endpoints)
    TNS, other modes and corners     0                   0
-   Slew pins over, ss               0                   279
-   Capacitance pins over, ss        0                   10
-   Clock slew, tt                   122.8 ps            248.2 ps
-   Antenna nets                     0                   5
-   Cells placed                     57,407              57,610
-   Cell area                        404,890 um2         406,696 um2
-   Wire length                      3,031,734 um        3,122,094 um
-   Power (workload, tt)             200.60 mW           203.20 mW
+   Slew pins over, ss               0                   182
+   Capacitance pins over, ss        0                   9
+   Clock slew, tt                   131.8 ps            147.0 ps
+   Antenna nets                     0                   3
+   Cells placed                     57,495              57,715
+   Cell area                        402,720 um2         404,629 um2
+   Wire length                      3,016,651 um        3,097,580 um
+   Power (workload, tt)             200.36 mW           202.86 mW
    Static drop (sign-off),          0.060 / 0.048 %     0.060 / 0.048 %
    VPWR / VGND
    Static drop of both levels       0.886 / 0.870 %     0.905 / 0.888 %
-   at the partition pins (make      (trg_signoff_10)    (eco_checks_3)
+   at the partition pins (make      (trg_signoff_13)    (eco_checks_4)
    measure), VPWR / VGND
    DRC, LVS                         0, clean            0, clean
    Equivalence, gatesim             pass                pass
@@ -123,108 +123,105 @@ check as well, since its database kept the frozen partition master.
    database's master
    ===============================  ==================  ==================
 
+Its first sign-off (trg_feco_17a) also failed levels and the LVS item of
+the partition, since the ECO partition's sign-off had named its files by
+the paths of a copy of the tree; the partition was signed off again from
+the tree (corr_feco_12) and the top's second sign-off, the one in the
+table, passes both.
+
 The layout of the ECO top is shown in ``runs/pastor_trg_eco_route.png``,
-drawn by ``flow/image.tcl`` from the ``6_final.odb`` of trg_feco_12 (cells and macros only; the
-layout of trg_feco_12m is the same)
-and scaled to 610 x 631 pixels with ImageMagick's ``convert -resize
-610x631 -colors 64``, like the picture of the frozen top.
+drawn by ``flow/image.tcl`` from the ``6_final.odb`` of trg_feco_17 (cells
+and macros only) and scaled to 610 x 631 pixels with ImageMagick's
+``convert -resize 610x631 -colors 64``, like the picture of the frozen top.
 
 4 Flat timing
 =============
 
-Flat timing of the frozen design (trg_signoff_10 with corr_signoff_5) meets
-setup at +0.103 ns at ss_100C_1v60 and hold at +0.019 ns at ff_n40C_1v95,
-and fails only on the result budget. With the ECO partition in all four
-places and the frozen top standing in for the ECO top (eco_checks_1, a
-trial of the mechanism), setup is +0.035 ns and hold +0.020 ns, with the
-result budget broken as before. With the ECO partition and the ECO top
-(``make REVISION=eco flat``, on the sign-off parasitics of corr_feco_9 and
-trg_feco_12m, run eco_checks_3; eco_checks_2 on trg_feco_12 gave the same
-figures), flat timing fails as the top does, and the load bus budget breaks
-as well, since ``ld_valid``, driven afresh by the patch, is among the
-detoured nets.
+Flat timing of the frozen design (trg_signoff_13 with corr_signoff_7) meets
+setup at +0.261 ns at ss_100C_1v60 and hold at +0.012 ns at ff_n40C_1v95,
+and fails only on the result budget. With the ECO partition and the ECO top
+(``make REVISION=eco flat``, on the sign-off parasitics of corr_feco_12 and
+trg_feco_17, run eco_checks_4), flat timing fails as the top does, and the
+load bus budget breaks as well, since the copied cones of ``ld_data[4]``
+are among the detoured nets.
 
 .. table:: Flat timing with the ECO levels
 
    ======  ============  ==========  ==========  =========  ==========
    Mode    Corner        Setup WNS   Setup TNS   Hold WNS   Hold TNS
    ======  ============  ==========  ==========  =========  ==========
-   func    ss_100C_1v60  -3.098      -38.449     +0.245     0
-   func    ff_n40C_1v95  +3.196      0           +0.018     0
-   shift   ss_100C_1v60  +7.556      0           +0.245     0
-   shift   ff_n40C_1v95  +11.399     0           +0.018     0
+   func    ss_100C_1v60  -5.545      -15.685     +0.298     0
+   func    ff_n40C_1v95  +3.224      0           +0.015     0
+   shift   ss_100C_1v60  +7.673      0           +0.298     0
+   shift   ff_n40C_1v95  +11.405     0           +0.015     0
    ======  ============  ==========  ==========  =========  ==========
 
 ::
 
-    FAIL  func ss_100C_1v60: u_corr0 load: top side 12.575 ns over its outside budget of 9.333 ns (u_corr0/ld_valid)
-    FAIL  func ss_100C_1v60: u_corr3 load: top side 13.452 ns over its outside budget of 9.333 ns (u_corr3/ld_valid)
+    FAIL  func ss_100C_1v60: setup WNS -5.545 ns, TNS -15.685 ns over 9 endpoints, worst at u_corr3/load_data[4]_reg/D
+    FAIL  func ss_100C_1v60: u_corr3 load: top side 16.374 ns over its outside budget of 9.333 ns (u_corr3/ld_data[4])
     FLAT FAIL
 
-Clock insertion at ss_100C_1v60 is 6.076 ns (skew 1.399 ns) at the top's
-registers and 5.640 to 5.695 ns (skew 0.468 ns) in the partitions, against
-6.030 and 5.550 to 5.601 ns frozen. The other checks of eco_checks_3
-(``make REVISION=eco`` with each check, as ``make signoff`` runs them)
-are listed below.
+The result budget breaks as in the frozen design (top side up to 11.254 ns
+against 10.666 ns, and up to 0.288 ns below the -min at
+``u_corr3/res_energy[16]``). Clock insertion at ss_100C_1v60 is 5.767 ns
+(skew 1.241 ns) at the top's registers and 5.428 to 5.440 ns (skew
+0.468 ns) in the partitions, against 5.741 and 5.353 to 5.366 ns frozen.
+The failure stands as the row ``eco-flat`` of ``signoff/pending``. The
+other checks of eco_checks_4 (``make REVISION=eco`` with each check, as
+``make signoff`` runs them) are listed below.
 
-.. table:: Project checks on corr_feco_9 and trg_feco_12m (eco_checks_3)
+.. table:: Project checks on corr_feco_12 and trg_feco_17 (eco_checks_4)
 
    ================  ======  =====  ==========================================================
    Check             Result  Time   Figures
    ================  ======  =====  ==========================================================
-   flat              FAIL    236 s  as above
-   flat-bad          pass    61 s   fails on the net without parasitics, as it must
-   flat-budget-bad   pass    56 s   fails on the result budget set to 9.333 ns, as it must
-   measure           pass    20 s   static drop 0.905% (VPWR) and 0.888% (VGND): the top's
+   flat              FAIL    277 s  as above
+   flat-bad          pass    71 s   fails on the net without parasitics, as it must
+   flat-budget-bad   pass    67 s   fails on the result budget set to 9.333 ns, as it must
+   flat-slack-bad    pass    64 s   fails on setup slack (-15.597 ns at ``hrdata[18]_reg/D``)
+                                    with the budget table of the flat run, as it must
+   measure           pass    23 s   static drop 0.905% (VPWR) and 0.888% (VGND): the top's
                                     0.884% and 0.874% at the pins of the worst partition
                                     with the partition's own 0.021% and 0.014%, against 3%;
-                                    203.20 mW
-   measure-bad       pass    19 s   fails on the bad workload log and on a partition drop of
+                                    202.86 mW
+   measure-bad       pass    23 s   fails on the bad workload log and on a partition drop of
                                     3% (3.884% in all), as it must
-   scan-shift        pass    291 s  32 chains, 1,370 cycles, no mismatch
-   scan-shift-bad    pass    31 s   chain 2 of the bypassed copy gives 233 mismatches
-   four-state        pass    47 s   no X or Z at the outputs
-   four-state-bad    pass    41 s   2,375 checks find X or Z with ``rst_n`` unknown
+   scan-shift        pass    475 s  32 chains, 1,370 cycles, no mismatch
+   scan-shift-bad    pass    46 s   chain 2 of the bypassed copy gives 233 mismatches
+   four-state        pass    102 s  no X or Z at the outputs
+   four-state-bad    pass    44 s   2,375 checks find X or Z with ``rst_n`` unknown
    ================  ======  =====  ==========================================================
 
 The measurement reports flat timing's failures as notes and does not judge
-them; the flat check does. The frozen design's static drop is 0.886% and
-0.870% (trg_signoff_10), so the revision adds 0.02 points.
+them; the flat check does.
 
 5 Not checked
 =============
 
-* ``make eco-partition`` from the patch with the final scripts was not run
-  end to end. Passes 1 and 2 of its sizing stage are those of corr_feco_8,
-  and passes 3 and 4 ran with the recipe's own commands.
-* ``make eco-top`` ran end to end to ``6_final.odb`` at commit 8fcb606
-  (trg_feco_16, "Top envelope ECO", section 7.1): setup -2.831 ns at ss on
-  the flow's extraction, 230 slew pins, 4 antenna nets, against -3.099 ns,
-  266 and 5 for trg_feco_12. It was not streamed or signed off, and the
-  signed figures above are those of trg_feco_12m, whose patch session ran
-  with the scripts of commits 8a28eec to 4e3c6aa and whose last session was
-  run by hand with the target's environment.
-* The top's ECO route read the Liberty views of corr_feco_8, and its
-  sign-off those of corr_feco_9, which differ only inside the partition.
+* The detours of the ECO top were not worked on the repaired frozen top.
+  The three kinds of attempt to route them direct ran on the earlier
+  frozen top (trg_feco_8 to trg_feco_15) and did not converge.
 * ``signoff run --release`` passes on the ECO partition
-  (corr_feco_release_1) and fails on the ECO top (trg_feco_release_1) with
-  the four classes of its sign-off.
+  (corr_feco_release_3 and corr_feco_release_4). It was not run on the ECO
+  top, whose sign-off fails.
 * The hand-off (section 6) holds a top that is not signed off.
 
 6 Hand-off
 ==========
 
-``make handoff`` at commit 14567db gathered the hand-off of the revision
-into ``build/handoff/`` (334 MB, 58 files with ``SOURCES`` and
-``MANIFEST``) from corr_feco_9, trg_feco_12m, their sign-off folders and the
-flat run of eco_checks_3. Its input checks passed: every input was there,
-the flat reports were made on both ECO sign-off layouts, and each sign-off
-report names the SHA-256 of the database handed off. The top in it is not
-signed off. The hand-off itself is a build product and is not committed;
-three of its SHA-256 sums are listed below.
+``make handoff`` gathers the hand-off of the revision into
+``build/handoff/`` (333 MB, 59 files with ``SOURCES`` and ``MANIFEST``) from
+corr_feco_12, trg_feco_17, their sign-off folders and the flat run of
+eco_checks_4. Its input checks passed: every input was there, the flat
+reports were made on both ECO sign-off layouts, and each sign-off report
+names the SHA-256 of the database handed off. The top in it is not signed
+off. The hand-off itself is a build product and is not committed; three of
+its SHA-256 sums are listed below. The partition's LEF is the same file as
+in the hand-off of corr_feco_9.
 
 ::
 
-    9e9679d2b905f2695cb164630627acd2e8f3fa77901cb7c2e7c21f16d10ea18f  ./pastor_trg/pastor_trg.gds
-    806a16589fe813c1c4c59d45ac8232807a7ea905c02d87e5f831d3dab91fb195  ./pastor_trg/pastor_trg.v
+    b1b9940527292f5644f1eae3152fea78c9582108a5894b522d418b931ce70503  ./pastor_trg/pastor_trg.gds
+    1a81e30cb5f2fd74542412551c630555691ddf93094ce860ce7792aee25a26db  ./pastor_trg/pastor_trg.v
     e6bae739e398f5dfdb00b18f40d5ef910ec7dd3d6b58efffc97f6f94dd3714ed  ./pastor_corr/pastor_corr.lef

@@ -231,6 +231,12 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names
+   trg_feco_17     sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      second sign-off, after corr_feco_12:
+                                                                                                             SIGNOFF FAIL on the detours alone
+                                                                                                             (slack, electrical, antenna)
+   eco_checks_4    project       -5.545     -15.685    +0.015     \-          \-         \-          \-      on trg_feco_17: flat fails on slack
+                   checks                                                                                    and the load budget, measure passes
+                                                                                                             (drop 0.905% VPWR)
    ==============  ============  =========  =========  =========  ==========  =========  ==========  ======  ===================================
 
 From corr_cts_1 on, clocks are propagated. Clock tree rows have placement

@@ -41,17 +41,17 @@ pastor_trg,timed_endpoints,16220
 pastor_trg,wire_length_um,3.01665e+06
 pastor_trg_eco,bench_latency_cycles,13
 pastor_trg_eco,bench_scores_per_cycle,4
-pastor_trg_eco,cell_area_um2,406696
+pastor_trg_eco,cell_area_um2,404629
 pastor_trg_eco,core_area_um2,5.46347e+06
 pastor_trg_eco,die_area_um2,5.56203e+06
 pastor_trg_eco,excepted_endpoints,382
 pastor_trg_eco,exceptions,12
-pastor_trg_eco,hold_slack_ns,0.010302
-pastor_trg_eco,instances_changed,255
+pastor_trg_eco,hold_slack_ns,0.015359
+pastor_trg_eco,instances_changed,250
 pastor_trg_eco,max_delays_ns,13.333
 pastor_trg_eco,period_ns,13.333
-pastor_trg_eco,power_mw,203.198
-pastor_trg_eco,setup_slack_ns,-3.09792
-pastor_trg_eco,synth_cells,43564
+pastor_trg_eco,power_mw,202.864
+pastor_trg_eco,setup_slack_ns,-5.11541
+pastor_trg_eco,synth_cells,43488
 pastor_trg_eco,timed_endpoints,16337
-pastor_trg_eco,wire_length_um,3.12209e+06
+pastor_trg_eco,wire_length_um,3.09758e+06

@@ -770,26 +770,94 @@ So the committed target rebuilds a top of the same kind, but not the
 database of trg_feco_12m bit for bit. trg_feco_16 was not streamed or signed
 off, for lack of time, and the hand-off stays on trg_feco_12m.
 
-8 Open
+8 Run trg_feco_17
+=================
+
+trg_feco_17 is ``make -o build/eco/src/.patched DESIGN=pastor_trg
+ECO_COMMIT=1af71fd eco-top`` at commit 1196c02, on 6 threads, on the frozen
+top with the LINK read repair (trg_clock_1, signed off in trg_signoff_13) and
+the views of corr_feco_10. The revised sources of commit 1af71fd have the
+RTL of the head of the tree. The patch holds the same cones as before, with
+the LINK read line in both netlists, and the session reported these figures:
+
+::
+
+    functional ECO: 123 cells added, 1 registers removed, 55 dead cells and diodes swept
+    functional ECO, patched: slew_violations 203 cap_violations 19 setup_slow_ns -7.722 setup_tns_ns -111.325 hold_slow_ns -0.665 setup_fast_ns 3.203 hold_fast_ns -0.184 hold_tns_ns -0.917
+    functional ECO, repaired: slew_violations 22 cap_violations 0 setup_slow_ns 0.267 setup_tns_ns 0.000 hold_slow_ns 0.294 setup_fast_ns 3.203 hold_fast_ns 0.013 hold_tns_ns 0.000
+    functional ECO: 134 nets unwired, 311 nets to route
+
+The first detailed route went from 4,013 violations to 0 at pass 18. The
+antenna check then found 23 violations, and the diode round's route went
+from 2,951 violations to 0. The target took 1 h 20 min from the patch to
+the GDS, against 2 h 15 min for trg_feco_16. The finish session's report on
+the flow's extraction is below.
+
+::
+
+    cells_changed         353
+    route_violations        0
+    antenna_nets            3
+    setup_slow_ns      -5.115
+    hold_slow_ns        0.297
+    setup_fast_ns       3.203
+    hold_fast_ns        0.016
+    slew_violations       182
+    cap_violations          9
+
+The route is clean, and the detours of the global route's guides again
+break the timing: setup -5.115 ns at ss_100C_1v60, where the estimates
+before the route gave +0.267 ns. The worst path runs from
+``u_ctrl.loader_config_reg`` through the copied cone of ``ld_data[4]`` to
+``u_corr3``. The net ``eco_ld_data[4]`` has its three pins within 186 by
+27 um and carries 626 fF at ss, and ``ld_beat[2]``, the register's own
+output, has its five pins within 249 by 16 um and carries 706 fF.
+
+The first sign-off, trg_feco_17a (``signoff run
+build/pastor_trg_eco/pastor_trg_eco.toml -j 12 --record``), gave SIGNOFF FAIL
+with 26 checks passed. Beside the misses of the detours it failed levels
+(``no run of its own has judged this GDS``) and the LVS item of the
+partition, and counted no power for the partitions (86.22 mW), since the
+ECO partition's sign-off had named its files by the paths of a copy of the
+tree (run record "Partition envelope ECO", run corr_feco_10). Once the
+partition was signed off again from the tree (corr_feco_12), the second
+sign-off of the same layout, trg_feco_17 (``-j 13 --record``), gave
+SIGNOFF FAIL with 28 checks passed, among them equiv, rtl, bench (16 of
+16), coverage, mutants (27 of 30 and 19 of 20), gatesim (24 of 24), frozen
+(250 instances changed), macros, levels, clocks, DRC, LVS and IR, and
+202.86 mW on the workload. It fails on the detours alone:
+
+::
+
+    fail setup/func/ss_100C_1v60: -5.1154 ns (at least 0), u_ctrl.loader_config_reg/Q to u_corr3/ld_data[4]; 8 of 8002 endpoints miss, by 13.57 ns in all
+    fail slew/func/ss_100C_1v60: 182 pins over; worst wire25331/A 7.649 ns (at most 0.75), load_slew25334/A 6.617 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 9 pins over; worst eco_65532_/Y 626.2 fF (at most 137.3), u_ctrl.loader_config_reg/Q 706 fF (at most 341.5)
+    fail nets: 3 nets break an antenna rule: net21803 on met2 at place21799/A (ratio 480.51, at most 400.00), net22067 on met4 at u_corr2/ld_data[175] (ratio 3445.59, at most 3308.48), net22069 on met4 at u_corr3/ld_data[175] (ratio 1526.86, at most 400.00)
+
+Against trg_feco_12m the clock slew at tt_025C_1v80 passes (146.96 ps at ``u_ctrl.config_image[35]_reg/CLK``,
+where ``u_ctrl.loader_config_reg/CLK`` had 248 ps), and setup is 2 ns
+worse. The frozen top was routed again in trg_route_15, so the spine's free
+tracks lie elsewhere, and the same nets take other detours. No attempt to
+route them direct was made on this layout.
+
+9 Open
 ======
 
-No ECO top is signed off. Its best routed database is trg_feco_12m. The
+No ECO top is signed off. Its database is that of trg_feco_17, and the
 open items are these:
 
-* The detours of the touched nets, open after three kinds of attempt: pin
-  boxes as guides in the patch session (trg_feco_8 to trg_feco_10), a
-  global route without capacity for every touched net (trg_feco_11), and
-  a repair session on the routed patch that routes the detoured nets direct
-  (trg_feco_13 to trg_feco_15). Each was stopped with over a thousand
-  violations left. The best figures are those of trg_feco_12m: setup -3.098 ns at
-  ss_100C_1v60, 279 slew pins, 10 capacitance pins, clock slew 248 ps at tt
-  and five antenna ratios. Buffers on the global route's parasitics ahead
-  of the detailed route were not tried: they would meet the slew limit on
-  the detoured wires, but not the setup time that the wire adds (section
-  6.2). The cause is the wire that the patch adds across the spine and the
-  channel between the SRAM columns.
-* The new register ``u_ctrl.loader_config_reg`` stands at three misses:
-  its output net (722 fF after the reroute), its clock pin (248 ps at tt)
-  and its scan input, which hangs on a window net into ``u_corr1`` because
-  each of its twelve nearest scan flops has its scan input on such a net.
+* The detours of the touched nets, open after three kinds of attempt on
+  the earlier frozen top: pin boxes as guides in the patch session
+  (trg_feco_8 to trg_feco_10), a global route without capacity for every
+  touched net (trg_feco_11), and a repair session on the routed patch that
+  routes the detoured nets direct (trg_feco_13 to trg_feco_15). Each was
+  stopped with over a thousand violations left. On the repaired frozen top
+  they give setup -5.115 ns at ss_100C_1v60, 182 slew pins, 9 capacitance
+  pins and three antenna ratios (trg_feco_17). Buffers on the global
+  route's parasitics ahead of the detailed route were not tried: they would
+  meet the slew limit on the detoured wires, but not the setup time that
+  the wire adds (section 6.2). The cause is the wire that the patch adds
+  across the spine and the channel between the SRAM columns.
+* The new register ``u_ctrl.loader_config_reg`` drives 706 fF on its
+  output net at ss_100C_1v60.
 * Release 1.0 waits for a signed ECO top.

@@ -94,80 +94,75 @@ sign-off runs". What is open:
   15.18 mW, and the top counts each partition at that figure;
 - the cell counts, which exceed the estimates at both levels.
 
-Both ECO levels were made on the frozen databases of trg_signoff_11 and
-corr_signoff_5, before the LINK read repair, which the envelope patch now
-carries too. The revised partition does not change with it. The revised top
-of trg_feco_12m holds the old LINK read line, so it no longer matches the
-revised RTL, and it must be made again on the frozen top of trg_eco_10,
-which has not been done. Its figures below are those of the top before the
-repair. `make eco-partition` was started again from the rebuilt partition
-and had not finished when this was written.
+Both ECO levels are made by `make eco` on the frozen levels with the LINK
+read repair, which the envelope patch carries too. `make DESIGN=pastor_corr
+eco-partition` ran end to end on the partition of corr_signoff_7
+(corr_feco_10) and gave every figure of corr_feco_9, the ECO partition made
+before the repair. With the bench's probe windows (commit 2e237bb) the same
+layout catches 30 of 30 mutants (corr_feco_11). `make DESIGN=pastor_trg
+eco-top` ran end to end on the frozen top of trg_clock_1 and the views of
+corr_feco_10 (trg_feco_17, at commit 1196c02 with the revised sources of
+commit 1af71fd, whose RTL is that of the head). The partition's sign-off
+was run again from the tree (corr_feco_12) once the top's first sign-off
+(trg_feco_17a) had failed levels and LVS on a partition configuration that
+named the files by the paths of a copy of the tree.
 
 The table below gives the targets of the envelope ECO against the sign-off
-of each ECO level: the partition's corr_feco_9 (commit eab3277, SIGNOFF PASS,
-and `--release` in corr_feco_release_1) and the top's best routed database,
-trg_feco_12m (SIGNOFF FAIL): the layout of trg_feco_12 (commits 8a28eec to
-4e3c6aa) read back with the ECO partition's LEF at commit ad0c9fb.
+of each ECO level: the partition's corr_feco_12 (SIGNOFF PASS, and
+`--release` in corr_feco_release_4) and the top's trg_feco_17 (SIGNOFF
+FAIL).
 
-| Target | Requirement | Partition, corr_feco_9 | Top, trg_feco_12m |
+| Target | Requirement | Partition, corr_feco_12 | Top, trg_feco_17 |
 |---|---|---|---|
-| Instances changed | under 1,000 | 589 | 255 |
+| Instances changed | under 1,000 | 589 | 250 |
 | Outline and pins | unchanged | unchanged | unchanged |
 | Equivalence to the revised RTL | proved | pass (2,654 registers) | pass |
-| Setup, func, ss / tt / ff | met | +0.611 / +1.434 / +1.762 ns | -3.098 / +2.428 / +3.086 ns (23 endpoints miss at ss) |
-| Hold, func, ss / tt / ff | met | +0.335 / +0.098 / +0.032 ns | +0.245 / +0.060 / +0.010 ns |
-| Slew, capacitance, clock slew | within limits | pass | 279 slew pins, 10 capacitance pins, 248 ps clock slew at tt |
-| Antenna, DRC, LVS | none | 0, 0, clean | 5 antenna nets, 0 DRC, LVS clean |
-| Bench, gatesim, coverage, mutants | pass | pass | pass |
-| Power | | 29.17 mW (own bench, tt) | 203.20 mW (workload, tt; frozen 200.60 mW) |
-| Static drop, both levels | 3% per rail | 0.021% inside the partition | 0.905% (VPWR), 0.888% (VGND) at the partition pins (eco_checks_3) |
+| Setup, func, ss / tt / ff | met | +0.611 / +1.434 / +1.762 ns | -5.115 / +2.515 / +3.140 ns (8 endpoints miss at ss) |
+| Hold, func, ss / tt / ff | met | +0.335 / +0.098 / +0.032 ns | +0.298 / +0.089 / +0.015 ns |
+| Slew, capacitance, clock slew | within limits | pass | 182 slew pins and 9 capacitance pins at ss, clock slew 146.96 ps at tt (pass) |
+| Antenna, DRC, LVS | none | 0, 0, clean | 3 antenna nets, 0 DRC errors, LVS clean |
+| Bench, gatesim, coverage, mutants | pass | pass (mutants 30 of 30 and 20 of 20) | pass (mutants 27 of 30 and 19 of 20) |
+| Power | | 29.16 mW (own bench, tt) | 202.86 mW (workload, tt; frozen 200.36 mW) |
+| Static drop, both levels | 3% per rail | 0.021% inside the partition | 0.905% (VPWR), 0.888% (VGND) at the partition pins (eco_checks_4) |
 | Partition LEF and the top's master | the same | | the same (macros passes) |
-| Flat timing, four instances | clean | | setup -3.098 ns at ss, hold +0.018 ns at ff; load bus budget broken at `ld_valid` (eco_checks_3) |
+| Flat timing, four instances | clean | | setup -5.545 ns at ss, hold +0.015 ns at ff; load bus budget broken at `ld_data[4]` (eco_checks_4) |
 
 The envelope revision (ENV_ALLOW) is specified in "Pastor-TRG envelope
 revision" and kept as a patch in `eco/`, with its model, cases and benches
-(`make eco-test` passes). Its functional ECO on the signed partition
-(`make DESIGN=pastor_corr eco-partition`: patch, three repair passes and
-four sizing passes on the routed parasitics) gives SIGNOFF PASS in
-corr_feco_9 (`signoff/pastor_corr_eco.toml`, 29 checks), with 589 instances
-changed against the goal of under 1,000, setup +0.611 ns, hold +0.032 ns,
-worst slew 0.7385 ns and 29.17 mW (run record "Partition envelope ECO").
-Its last two sizing passes route each net over the limit afresh on a global
-route without capacity, where the incremental global route had sent them 3
-to 11 times their pin box around the load bus corner. The stage ran from
-the database of corr_feco_8 with the recipe's own commands; the whole
-target was not repeated from the patch with these scripts (about 4 hours).
+(`make eco-test` passes). Its functional ECO on the signed partition (patch,
+three repair passes and four sizing passes on the routed parasitics) gives
+SIGNOFF PASS with 589 instances changed against the goal of under 1,000,
+setup +0.611 ns, hold +0.032 ns and worst slew 0.7385 ns (run record
+"Partition envelope ECO"). Its last two sizing passes route each net over
+the limit afresh on a global route without capacity, where the incremental
+global route had sent them 3 to 11 times their pin box around the load bus
+corner.
 
-The top's envelope ECO (`make eco-top`, `eco/eco_top.mk`) compares the
-patched and frozen netlists with the SRAMs and partitions as black boxes,
-copies the changed cones into the signed top of trg_eco_9, and copies the
-cones of `hrdata[20:16]`, which random patterns cannot tell apart, gate by
-gate. New cells take free sites only, and the touched nets are routed
-incrementally; a last session reads the finished layout back with the ECO
-partition's LEF. In trg_feco_12 the route of 318 nets reached 0 violations
-and its diode round 0, with 255 instances changed, and trg_feco_12m (that
-layout read back) passes 27 checks of `signoff/pastor_trg_eco.toml`, among
-them equiv, rtl, bench (test=cases included), coverage, mutants, gatesim,
-frozen, macros, crossings, DRC, LVS and IR. It fails on the detours that the
-incremental global route gives the touched nets: setup -3.098 ns at
-ss_100C_1v60 (23 endpoints), 279 slew pins, 10 capacitance pins, clock slew
-248 ps at tt and 5 antenna nets. The guides of the worst nets leave the full
-spine under the partitions, run up the empty strip and channels beside the
-partitions to the die's north edge and come back (run record "Top envelope
-ECO", sections 5 to 8). Three kinds of attempt to route them direct were
-stopped short of convergence, each with over a thousand router violations
-left: pin boxes as guides and a global route without capacity in the patch
-session (trg_feco_8 to trg_feco_11), and a repair session on the routed
-patch (`ECO_TOP_SIZING=1`, trg_feco_13 to trg_feco_15), which repaired the
-detoured nets on estimates to +0.155 ns but whose direct routes started from
-about 9,200 violations. The ECO top is therefore not signed off, and the
-hand-off was written from trg_feco_12m. `make` of the ECO top end to end at
-commit 8fcb606 (trg_feco_16, on the views of corr_feco_9) routed clean with
-the same misses (setup -2.831 ns at ss on the flow's extraction, 230 slew
-pins); it was not signed off. Flat timing with both ECO levels
-(`make REVISION=eco flat`) fails as the top does and breaks the load bus
-budget at `ld_valid`; the measurement, scan shift and four-state runs pass on
-the ECO levels, and each bad input fails as it must (eco_checks_3).
+The top's envelope ECO (`eco/eco_top.mk`) compares the patched and frozen
+netlists with the SRAMs and partitions as black boxes, copies the changed
+cones into the signed top, and copies the cones of `hrdata[20:16]`, which
+random patterns cannot tell apart, gate by gate. New cells take free sites
+only, and the touched nets are routed incrementally; a last session reads
+the finished layout back with the ECO partition's LEF. In trg_feco_17 the
+route of 311 nets reached 0 violations at its 18th pass and its diode round
+0, and the sign-off (28 checks passed) passes equiv, rtl, bench, frozen, clocks, crossings,
+routing, DRC, LVS, IR, levels and macros. It fails on the detours that the incremental global route
+gives the touched load bus nets across the spine: setup -5.115 ns at
+ss_100C_1v60 (8 endpoints, `u_ctrl.loader_config_reg` to
+`u_corr3/ld_data[4]`), 182 slew pins, 9 capacitance pins and 3 antenna
+nets. The net of `ld_data[4]` carries 626 fF at ss on pins that lie within
+186 by 27 um. Before the repair, on the frozen top of trg_eco_9, the same
+patch gave setup -3.098 ns and 279 slew pins (trg_feco_12m), and three
+kinds of attempt to route the detoured nets direct were stopped short of
+convergence with over a thousand router violations left (run record "Top
+envelope ECO", sections 5 and 6). The ECO top is therefore not signed off.
+The repair session of those attempts stays in `eco/eco_top.mk` behind
+`ECO_TOP_SIZING=1`, outside the default target and CI, and last ran at
+commit 4853b80 (trg_feco_15). Flat timing with both ECO levels (`make REVISION=eco flat`, eco_checks_4)
+fails as the top does, with setup -5.545 ns at ss in func, and breaks the
+load bus budget at `ld_data[4]` (a row of `signoff/pending`). The
+measurement, scan shift and four-state runs pass on the ECO levels, and
+each bad input fails as it must (eco_checks_4).
 
 The ECO record ("Envelope ECO record" in `runs/`) gives what changed at
 each level, the instance counts and the figures before and after.
@@ -176,14 +171,12 @@ each level, the instance counts and the figures before and after.
 
 Release 1.0 is not named. Its bar is a clean-checkout `make signoff` with
 SIGNOFF PASS on every configuration, frozen and ECO, and `signoff run
---release` on each. The partition passes `--release` (corr_signoff_5), and
-so does the ECO partition (corr_feco_release_1). The frozen top passed it
-before the LINK read repair (trg_release_1); the top with the repair is
-signed off (trg_signoff_13), and `--release` has not been run on it.
-The ECO top fails its sign-off and `--release` (trg_feco_12m,
-trg_feco_release_1) on the detours above and must be made again on the
-repaired top. No clean-checkout `make signoff` has run since commit
-4a260c3; it rebuilds every level and takes over ten hours.
+--release` on each. The partition passes `--release` (corr_signoff_5), as do
+the top with the LINK read repair (trg_release_2) and the ECO partition
+(corr_feco_release_4). The ECO top fails its sign-off on the detours above
+(trg_feco_17), so `--release` was not run on it. No clean-checkout `make
+signoff` has run since commit 4a260c3; it rebuilds every level and takes
+over ten hours.
 
 ## Layout of the repository
 
