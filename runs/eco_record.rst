@@ -210,7 +210,7 @@ them; the flat check does.
 6 Hand-off
 ==========
 
-``make handoff`` gathers the hand-off of the revision into
+``make handoff`` at commit 24eb694 gathered the hand-off of the revision into
 ``build/handoff/`` (333 MB, 59 files with ``SOURCES`` and ``MANIFEST``) from
 corr_feco_12, trg_feco_17, their sign-off folders and the flat run of
 eco_checks_4. Its input checks passed: every input was there, the flat
