@@ -114,7 +114,7 @@ shadow set with the same timing as a template beat.
    ======  ============================  ========================================
 
 Every load sends its configuration beat once, after the four template beats
-and before ``ld_swap``. Counted from the cycle in which the load is accepted
+and before ``ld_swap``. Counted from the first cycle with ``LOAD_BUSY`` set
 as cycle 0, the load bus carries the cycles below.
 
 .. table:: Load sequence on the load bus

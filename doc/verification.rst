@@ -157,9 +157,9 @@ through ``hready``.
    any access                                   complete within 1,500 wait states
    ===========================================  ===================================
 
-An access whose address phase falls within six cycles after ``rst_n`` falls,
-or before ``SMP_DOWN`` reads clear after ``rst_n`` rises, may end with either
-response. A write that ends with OKAY must have taken effect, and one that ends
+An access whose address phase falls in the window after ``rst_n`` that
+"Pastor-TRG interface", section 4.1, gives may end with either response. A
+write that ends with OKAY must have taken effect, and one that ends
 with ERROR must not, except for a write already waiting when ``rst_n`` fell.
 That write, and any write cut off by ``hresetn``, leaves its word in the
 library model as either the old or the new value until a read settles it.
