@@ -72,7 +72,7 @@ MAX_LAYER    := met5
 SCAN_CHAINS  := clk:24:6 hclk:30:2
 PLACE_DENSITY := 0.45
 LEVEL_THREADS := 12
-FINAL_SOURCE  := 6_4_clock
+FINAL_SOURCE  := 6_5_result
 else
 $(error DESIGN must be pastor_corr or pastor_trg)
 endif
@@ -236,6 +236,14 @@ ifeq ($(DESIGN),pastor_trg)
 $(OUT)/6_4_clock.odb: flow/pastor_trg/clock_leaf.tcl flow/common.tcl flow/report.tcl \
     $(OUT)/6_3_eco.odb $(SDC_FILE) $(MACRO_LIBS) $(OUT)/settings.env
 	$(call stage,$(OPENROAD) -log $(OUT)/6_4_clock.log flow/pastor_trg/clock_leaf.tcl > /dev/null)
+endif
+
+# Buffers on the result paths that drive their routed wires slowly are
+# resized in place on the routed database.
+ifeq ($(DESIGN),pastor_trg)
+$(OUT)/6_5_result.odb: flow/pastor_trg/result_drive.tcl flow/common.tcl flow/report.tcl \
+    $(OUT)/6_4_clock.odb constraints/pastor_corr.sdc $(SDC_FILE) $(MACRO_LIBS) $(OUT)/settings.env
+	$(call stage,$(OPENROAD) -log $(OUT)/6_5_result.log flow/pastor_trg/result_drive.tcl > /dev/null)
 endif
 
 # The final database and its GDS are the names that sign-off reads.
