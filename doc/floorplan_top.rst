@@ -528,6 +528,17 @@ after the ECO stage), and its two nets are routed again. In trg_route_15 one
 result capture leaf lay 217 um off, and its wire took the clock slew of its
 far registers to 150.48 ps at tt_025C_1v80 against 150 ps.
 
+A last stage (``flow/pastor_trg/result_drive.tcl``) resizes the wire
+buffers on the worst result path. On the worst path of the result pin with
+the worst top side, when that side exceeds its 80% share, every buffer past
+the pin whose output slew is over 0.45 ns at ss_100C_1v60 takes the
+smallest stronger flavor that brings it under 0.30 ns. A buffer that finds
+no room within 5 um of its place keeps its size, and the nets of the others
+are routed again with diode rounds. The stage fails when the route
+leaves a violation, an antenna net or a pin over the slew limit. On the
+routed top it resized the buf_4 on ``res_tag`` of ``u_corr0`` to a buf_12,
+which had driven its wire at 0.56 ns.
+
 The arrivals are balanced on nominal delays at ss_100C_1v60, with placement
 estimates of the wires. The target is the latest tap mean of the first pass.
 Padding cells (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s18_2``

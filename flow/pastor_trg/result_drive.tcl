@@ -131,11 +131,14 @@ proc worst_side {rows} {
 # The result pins fan out through chains of wire buffers across the spine,
 # and on the routed wires some buffers of these chains drive their load with
 # a slew over 0.45 ns at ss (u_corr0/res_tag: a buf_4 at 0.56 ns and
-# 0.72 ns of delay, top side 11.199 ns in trg_signoff_13). Every buffer on
-# the worst path of a result pin over its share, past the pin, whose output
-# slew exceeds 0.45 ns takes the smallest stronger flavor that brings its
-# output under 0.30 ns on the routed wires. Cells are resized in place, so
-# only their own nets are routed again.
+# 0.72 ns of delay, top side 11.199 ns in trg_signoff_13). On the worst path
+# of the result pin with the worst top side, every buffer past the pin whose
+# output slew exceeds 0.45 ns takes the smallest stronger flavor that brings
+# its output under 0.30 ns on the routed wires. The other result pins are
+# left alone: with every pin over its share, nine buffers were resized and
+# two pins of a nearby net came out at 0.7507 ns against the 0.75 ns slew
+# limit at sign-off.
+# Cells are resized in place, so only their own nets are routed again.
 set slew_limit  0.45
 set slew_target 0.30
 set flavors {buf_2 buf_4 buf_6 buf_8 buf_12 buf_16}
@@ -157,7 +160,7 @@ set before [result_sides]
 puts "result budget: outside share $outside ns, worst top side [worst_side $before]"
 
 set resized {}
-foreach row $before {
+foreach row [lrange $before 0 0] {
   lassign $row side pin outputs
   if {$side <= $outside} {
     break
@@ -197,6 +200,11 @@ if {[lindex $after 0 0] >= [lindex $before 0 0]} {
 # Legalize the resized cells
 # ------------------------------------------------------------------------------
 
+# The database escapes the brackets of a name, the timer does not
+proc db_inst {name} {
+  return [sta::sta_to_db_inst [get_cells $name]]
+}
+
 global_route -start_incremental
 
 set locked {}
@@ -208,8 +216,10 @@ foreach inst [$block getInsts] {
   }
 }
 set places {}
+set orients {}
 dict for {name cells} $resized {
-  dict set places $name [[$block findInst $name] getLocation]
+  dict set places $name [[db_inst $name] getLocation]
+  dict set orients $name [[db_inst $name] getOrient]
 }
 detailed_placement
 
@@ -218,15 +228,16 @@ detailed_placement
 # lengthens its wires and left the route with violations it could not clear.
 proc moved_um {name} {
   lassign [dict get $::places $name] x y
-  lassign [[$::block findInst $name] getLocation] new_x new_y
+  lassign [[db_inst $name] getLocation] new_x new_y
   return [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($::dbu)}]
 }
 set restored 0
 dict for {name cells} $resized {
   if {[moved_um $name] > 5.0} {
-    set inst [$block findInst $name]
+    set inst [db_inst $name]
     replace_cell [get_cells $name] [lindex $cells 0]
     lassign [dict get $places $name] x y
+    $inst setOrient [dict get $orients $name]
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -260,7 +271,7 @@ if {[lindex $after 0 0] >= [lindex $before 0 0]} {
 
 set rerouted 0
 dict for {name cells} $resized {
-  foreach iterm [[$block findInst $name] getITerms] {
+  foreach iterm [[db_inst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -325,3 +336,8 @@ foreach corner {slow fast} {
 }
 puts "result budget on the new route: worst top side [worst_side [result_sides]]"
 report_stage 6_5_result
+
+set slew_pins [sta::max_slew_violation_count]
+if {$slew_pins > 0} {
+  error "$slew_pins pins over the slew limit on the new route"
+}
