@@ -628,8 +628,8 @@ listed below.
                                          database, sweeps dead gates, places
                                          the new cells, adds the new registers
                                          to the scan chains of their clocks,
-                                         repairs the touched nets, routes them
-                                         incrementally and runs the diode
+                                         repairs the touched nets, routes the
+                                         whole top again and runs the diode
                                          rounds
    eco/functional_eco_top_sizing.tcl     with ``ECO_TOP_SIZING=1`` only:
                                          extracts the routed patch in a session
@@ -661,13 +661,13 @@ master stored in the top database, and the last session replaces it
                                                  SPEF files and 1_synth.v
    ECO_TOP_OUT           build/pastor_trg_eco    output folder
    ECO_CORR_VIEWS        build/pastor_corr_eco   partition views
-   ECO_TOP_THREADS       6                       threads of each session, as in
-                                                 trg_feco_12
+   ECO_TOP_THREADS       10                      threads of each session
    ECO_TOP_PASSES        36                      passes of each detailed route
-   ECO_TOP_ANTENNAS      1                       diode rounds of the patch
+   ECO_TOP_ANTENNAS      4                       diode rounds of the patch
                                                  session at most
-   ECO_TOP_GLOBAL        guides                  global route of the touched
-                                                 nets: guides, boxes or direct
+   ECO_TOP_GLOBAL        full                    global route: full, or for the
+                                                 touched nets alone guides,
+                                                 boxes or direct
    ECO_TOP_SIZING        0                       1 runs the repair session
    ECO_SIZING_ANTENNAS   3                       diode rounds of the repair
                                                  session at most
@@ -735,40 +735,26 @@ other net on the signed extraction, merged into one SPEF file per corner
 by eco/keep_parasitics.py, because read_spef drops the estimates of every
 net of its corner.
 
-The route is incremental, as in the top's ECO stage: every net of a new,
-moved or resized cell and every net whose pins changed loses its wires,
-``global_route -end_incremental -allow_congestion`` routes them and
-``detailed_route`` follows, then diode rounds with every cell locked. The
-router's first three passes keep every wired net as it is and lay only the
-unwired ones, so the route starts from some 20 violations per routed net
-and converges once later passes may rip up frozen wires beside them. With
-no frozen cell shifted, the route of trg_feco_7 (193 nets) reached 0
-violations at pass 29 and its diode round at pass 16. Every detailed route
-still stops after ``ECO_TOP_PASSES`` passes, and the nets that its report
-names at what is left lose their wires and are routed once more, a step
-that no clean run has needed.
+The whole top is routed again on the patched placement. Every signal and
+clock net loses its wires, the global route runs over every net with the
+top's own layer adjustments (flow/pastor_trg/route_layers.tcl) and must end
+without overflow, and ``detailed_route`` lays every net afresh. Diode rounds
+follow, with every cell locked while the diodes go in. Each detailed route
+stops after ``ECO_TOP_PASSES`` passes, and the nets that its report names
+at what is left lose their wires and are routed once more. Placement, the
+clock tree and every frozen cell stay as signed, so the ``[frozen]`` table
+counts the patch alone, but every wire of the top is new.
 
-The incremental global route takes the usage of the frozen nets from their
-stored guides, sees the spine as full, and with ``-allow_congestion`` routes
-the touched nets around it. In trg_feco_7 they came back 2.5 times as long
-as their pin boxes, some over ten times, which broke setup (-3.293 ns at
-ss_100C_1v60) and left 153 slew pins. With ``ECO_TOP_GLOBAL=boxes``, a net
-whose guides reach more than 400 um beyond its pin box is given the box as
-its guide on met4 and met5, with the gcells around each pin on every routing layer, and the
-detailed router, which sees the real wires, takes the direct path. The
-upper layers carry a tenth of the top's wire. Boxes on every layer, or for
-every net that left its box by any amount, sent the nets through the
-spine's lower layers and started the detailed route from 15,294 and 13,904
-violations (trg_feco_8, trg_feco_9). Clock nets keep the global route's
-guides. ``ECO_TOP_GLOBAL=direct`` instead routes the unwired nets with a
-plain global route at infinite capacity, as the partition's last sizing
-passes do. Neither way converged: the box on met4 and met5 for the 30 nets
-reaching more than 400 um beyond their pins stood at 1,048 violations after
-18 passes (trg_feco_10), and the plain route at 9,487 after 3
-(trg_feco_11). The target therefore keeps the incremental route's own
-guides (``ECO_TOP_GLOBAL=guides``, the default), which route clean in about
-two hours (trg_feco_12) and leave the detours and their timing misses in
-place.
+A route of the touched nets alone cannot take the patch. The frozen wires
+fill the spine under the partitions and the channel between the SRAM
+columns, where the patch adds wire, and an incremental global route sends
+the touched nets round them at many times their pin box, which breaks setup
+by several nanoseconds (run record "Top envelope ECO"). The incremental
+ways stay selectable: ``ECO_TOP_GLOBAL=guides`` keeps the incremental
+route's own guides, ``boxes`` gives a net whose guides reach more than
+400 um beyond its pin box that box on met4 and met5, and ``direct`` routes
+the unwired nets at infinite capacity. In each the router's first three
+passes keep every wired net as it is.
 
 The diodes that the sweep removes leave gaps in the ``ANTENNA_n`` names,
 and the diodes above the first gap are held under other names until the

@@ -8,12 +8,12 @@
 ECO_TOP_BASE     ?= build/pastor_trg
 ECO_TOP_OUT      ?= build/pastor_trg_eco
 ECO_CORR_VIEWS   ?= build/pastor_corr_eco
-ECO_TOP_THREADS  ?= 6
-ECO_TOP_ANTENNAS ?= 1
+ECO_TOP_THREADS  ?= 10
+ECO_TOP_ANTENNAS ?= 4
 ECO_SIZING_ANTENNAS ?= 3
 ECO_TOP_PASSES   ?= 36
 ECO_TOP_TRIES    ?= 6
-ECO_TOP_GLOBAL   ?= guides
+ECO_TOP_GLOBAL   ?= full
 ECO_TOP_SIZING   ?= 0
 
 # The finish session takes the patch session's route, or with

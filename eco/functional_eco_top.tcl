@@ -67,18 +67,24 @@ foreach net [$block getNets] {
   }
 }
 
-# ECO_TOP_GLOBAL=guides keeps the incremental route's own guides, the only
-# way that routed clean (trg_feco_12). boxes gives the detoured nets their
-# pin box on met4 and met5, and direct routes the unwired nets with a plain
-# global route at infinite capacity. Neither converged (trg_feco_10, 11).
-set global_mode [expr {[info exists ::env(ECO_TOP_GLOBAL)] ? $::env(ECO_TOP_GLOBAL) : "guides"}]
-if {$global_mode ni {boxes direct guides}} {
-  error "ECO_TOP_GLOBAL must be boxes, direct or guides, not $global_mode"
+# ECO_TOP_GLOBAL=full routes the whole patched top again, from a global
+# route of every net with the top's own layer adjustments. An incremental
+# route keeps the frozen wires, which fill the spine and the channel between
+# the SRAM columns, and sends the patch's nets round them at up to 18 times
+# their pin box (trg_feco_17). A global route of every net placed the same
+# nets within 1.3 times their pin box with no overflow. guides keeps the
+# incremental route's own guides, boxes gives the detoured nets their pin box
+# on met4 and met5, and direct routes the unwired nets at infinite capacity
+# (trg_feco_10 to trg_feco_17).
+set global_mode [expr {[info exists ::env(ECO_TOP_GLOBAL)] ? $::env(ECO_TOP_GLOBAL) : "full"}]
+if {$global_mode ni {full boxes direct guides}} {
+  error "ECO_TOP_GLOBAL must be full, boxes, direct or guides, not $global_mode"
 }
 set direct_global [expr {$global_mode eq "direct"}]
+set full_global [expr {$global_mode eq "full"}]
 
 remove_fillers
-if {!$direct_global} {
+if {$global_mode in {boxes guides}} {
   global_route -start_incremental
 }
 
@@ -432,8 +438,10 @@ foreach row $eco_redriven {
 # Dead logic
 # ------------------------------------------------------------------------------
 
+# Flip-flops, latches and clock gates. The delay cells (dlygate, dlymetal)
+# are gates: a hold buffer left without loads is swept like any other.
 proc is_sequential {inst} {
-  return [regexp {__(s?e?df\w*|s?dlclkp\w*|dl\w*)_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {__(s?e?df\w*|s?dlclkp\w*|dl[xr]\w*)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 # A gate is dead when no output reaches a port or a load other than a diode.
@@ -1022,6 +1030,18 @@ foreach name $clear {
   }
 }
 
+# Every other net loses its wires too for the full route
+set unwired_frozen 0
+if {$full_global} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired_frozen
+    }
+  }
+  puts "functional ECO: wires of $unwired_frozen further nets removed for the full route"
+}
+
 # ------------------------------------------------------------------------------
 # Diode names
 # ------------------------------------------------------------------------------
@@ -1048,7 +1068,12 @@ foreach inst [$block getInsts] {
 
 # Without -allow_congestion the incremental global route also rips up every
 # net through a gcell at capacity, which the top's spine is full of.
-if {$direct_global} {
+if {$full_global} {
+  source flow/$design/route_layers.tcl
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/eco_congestion.rpt
+  estimate_parasitics -global_routing
+  puts "functional ECO, full global route: [eco_figures]"
+} elseif {$direct_global} {
   global_route -allow_congestion -infinite_cap -congestion_report_file $out_dir/eco_congestion.rpt
 } else {
   global_route -end_incremental -allow_congestion \
