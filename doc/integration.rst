@@ -21,8 +21,8 @@ given where its runs exist. Elsewhere they are those of the frozen design,
 and each names the run that made it.
 
 The frozen design with the LINK read repair is signed off at both levels
-(corr_signoff_7 and trg_signoff_13). Of the revision, the partition is
-signed off (corr_feco_9) and the top is not (section 10).
+(corr_signoff_7 and trg_signoff_14). Of the revision, the partition is
+signed off (corr_feco_12) and the top is not (section 10).
 
 2 Hand-off
 ==========
@@ -67,9 +67,9 @@ The views of the frozen levels (GDS, LEF and Liberty of both levels, their
 netlists, SPEF and SDC) are written by ``make handoff-frozen`` into
 ``build/handoff_frozen/``.
 
-The revision's hand-off is written from the ECO partition of corr_feco_11,
+The revision's hand-off is written from the ECO partition of corr_feco_12,
 which is signed off, and the ECO top of trg_feco_17, which is not (section
-10): its GDS and netlist are of a layout that misses setup at ss_100C_1v60
+10), and which was made on the frozen top before its result stage: its GDS and netlist are of a layout that misses setup at ss_100C_1v60
 and the slew limits on the nets that the revision rerouted. Its ``SOURCES``
 file names the commit that wrote it, and its ``MANIFEST`` the SHA-256 of
 every file.
@@ -136,11 +136,11 @@ each SRAM's typical power, so they are estimates.
 
 The block draws 200.36 mW at tt_025C_1v80 in the workload of its sign-off
 (trg_signoff_13), with each partition at the 28.57 mW of its own testbench,
-which is a stress case. The revised partition draws 29.17 mW in its sign-off
-run (corr_feco_9) and its own worst drop is 0.021%. The revised top draws
-203.20 mW in its sign-off run (trg_feco_12m), which is not signed off, and
+which is a stress case. The revised partition draws 29.16 mW in its sign-off
+run (corr_feco_12) and its own worst drop is 0.021%. The revised top draws
+202.86 mW in its sign-off run (trg_feco_17), which is not signed off, and
 the drop of both revised levels at the partition pins is 0.905% (VPWR) and
-0.888% (VGND) (``make REVISION=eco measure``, eco_checks_3).
+0.888% (VGND) (``make REVISION=eco measure``, eco_checks_4).
 
 5 Clocks and resets
 ===================
@@ -220,12 +220,12 @@ budgets", sections 4 and 7, and in ``pastor_corr_budgets.txt``.
 .. table:: Partition budgets in func (T = 13.333 ns)
 
    ==========================  =======  ============================================
-   Ports                       Share    Flat timing (corr_signoff_7, trg_signoff_13)
+   Ports                       Share    Flat timing (corr_signoff_7, trg_signoff_14)
    ==========================  =======  ============================================
    ``win_*``, test pins        50% in   holds, worst margin 2.990 ns
    ``ld_*``                    70% in   holds, worst margin 1.173 ns
    ``rst_n``                   50% in   holds, worst margin 0.323 ns
-   ``res_*``                   80% out  broken: top side 11.199 ns against 10.666 ns,
+   ``res_*``                   80% out  broken: top side 11.043 ns against 10.666 ns,
                                         and 0.338 ns below the -min of 0
    ``scan_in``, ``scan_out``   60%      holds, worst margin 2.155 ns
    ==========================  =======  ============================================
@@ -238,14 +238,14 @@ In shift every partition port takes 60% of 40 ns.
 The block meets setup and hold in both modes at ss_100C_1v60 and
 ff_n40C_1v95 in flat timing across both levels, with the top, all four
 partitions and the parasitics of both levels' sign-off runs. The figures of
-the frozen design are listed below (trg_signoff_13 with corr_signoff_7).
+the frozen design are listed below (trg_signoff_14 with corr_signoff_7).
 
 .. table:: Flat timing of the frozen design (ns)
 
    ======  ============  =========  ========
    Mode    Corner        Setup WNS  Hold WNS
    ======  ============  =========  ========
-   func    ss_100C_1v60  +0.261     +0.294
+   func    ss_100C_1v60  +0.388     +0.294
    func    ff_n40C_1v95  +3.236     +0.012
    shift   ss_100C_1v60  +9.543     +0.294
    shift   ff_n40C_1v95  +12.048    +0.012
@@ -253,11 +253,11 @@ the frozen design are listed below (trg_signoff_13 with corr_signoff_7).
 
 The flat run still fails on the result budget of section 6. The revised
 partition alone has setup +0.611 ns and hold +0.032 ns in its sign-off run
-(corr_feco_9). Flat timing of the revision, with the revised top of
-trg_feco_12m (eco_checks_3), fails: setup -3.098 ns at ss_100C_1v60 in func
-(TNS -38.449 ns), hold +0.018 ns at ff_n40C_1v95, shift met, and the load
-bus budget broken at ``ld_valid`` besides the result budget. The reports in
-``flat/`` of the hand-off are those of the revision.
+(corr_feco_12). Flat timing of the revision, with the revised top of
+trg_feco_17 (eco_checks_4), fails: setup -5.545 ns at ss_100C_1v60 in func,
+hold +0.015 ns at ff_n40C_1v95, shift met, and the load bus budget broken at
+``ld_data[4]`` besides the result budget. The reports in ``flat/`` of the
+hand-off are those of the revision.
 
 The six SRAMs have a typical view only, derated by 10% early and late at
 every corner. Every figure of a path that starts or ends at an SRAM, and
@@ -302,16 +302,17 @@ supply connection.
    ==============================  ====================================================================
    Item                            State
    ==============================  ====================================================================
-   Revised top                     not signed off: trg_feco_17, made on the repaired frozen top,
-                                   routes clean and passes equiv, the benches and the macro
-                                   check, and fails on the detours of its rerouted load bus nets
-                                   (setup -5.115 ns at ss_100C_1v60, 182 slew pins, 9 capacitance
-                                   pins, 3 antenna nets); three kinds of attempt to route such
-                                   nets direct did not converge on the earlier frozen top
+   Revised top                     not signed off: trg_feco_17, made on the frozen top of
+                                   trg_clock_1 with an incremental route, fails on the detours
+                                   of its rerouted load bus nets (setup -5.115 ns at
+                                   ss_100C_1v60, 182 slew pins, 9 capacitance pins, 3 antenna
+                                   nets); the target now routes the whole patched top again,
+                                   and its run on the frozen top of record (trg_feco_19) has
+                                   not finished
    Flat timing of the revision     fails with the revised top of trg_feco_17: setup -5.545 ns at
                                    ss_100C_1v60, and the load bus budget at ``ld_data[4]``
-   Hand-off of the revision        written from corr_feco_11 and trg_feco_17, whose top is not
-                                   signed off
+   Hand-off of the revision        written from corr_feco_12 and trg_feco_17, whose top is not
+                                   signed off and is not an ECO of the frozen top of record
    Result budget                   broken in every instance (section 6) after three attempts; it would
                                    close with a spare pipeline cycle in stage n+7
    Top slew margin                 worst slew of the frozen top 0.749 ns against 0.75 ns

@@ -142,34 +142,35 @@ the top must capture a result that changes there.
 
 The functional budgets and the worst figures of the four instances at
 ss_100C_1v60 are given below, from flat timing on the sign-off layouts of
-corr_signoff_5 and trg_signoff_10. Section 7 gives each instance.
+corr_signoff_7 and trg_signoff_14. Section 7 gives each instance.
 
 .. table:: Partition budgets in func (T = 13.333 ns)
 
    ==========================  =======  =======  ========  ========  ======  ======  =========  ======
    Ports                       Share    Outside  Top side  Instance  Margin  Inside  Partition  Margin
    ==========================  =======  =======  ========  ========  ======  ======  =========  ======
-   win_*, scan_en, test_mode   50% in   6.667    4.538     u_corr3   2.129   6.667   3.286      3.380
-   ld_*                        70% in   9.333    7.290     u_corr3   2.043   4.000   2.826      1.173
-   rst_n                       50% in   6.667    6.132     u_corr3   0.535   6.667   2.519      4.148
-   res_*                       80% out  10.666   11.186    u_corr1   -0.520  2.667   2.161      0.506
-   scan_in                     60% in   8.000    5.902     u_corr2   2.098   5.333   2.648      2.685
-   scan_out                    60% out  8.000    5.431     u_corr2   2.569   5.333   2.402      2.931
+   win_*, scan_en, test_mode   50% in   6.667    3.677     u_corr3   2.990   6.667   3.286      3.380
+   ld_*                        70% in   9.333    7.010     u_corr0   2.323   4.000   2.826      1.173
+   rst_n                       50% in   6.667    6.344     u_corr3   0.323   6.667   2.519      4.148
+   res_*                       80% out  10.666   11.043    u_corr0   -0.377  2.667   2.161      0.506
+   scan_in                     60% in   8.000    5.845     u_corr2   2.155   5.333   2.648      2.685
+   scan_out                    60% out  8.000    5.644     u_corr2   2.355   5.333   2.402      2.931
    ==========================  =======  =======  ========  ========  ======  ======  =========  ======
 
 The load bus was at 50% before flat timing of the routed levels, and its top
 side (8.254 ns at ``ld_data[174]`` of ``u_corr0`` on the stock clock tree)
 overran the 6.667 ns that this left. At 70% both sides keep more than 1.1 ns.
 
-The results cannot hold a share on both sides. The top side of stage n+7
-takes up to 11.186 ns (``res_corr[19]`` of ``u_corr1``) and the partition
-side 2.161 ns, 13.347 ns together against the 13.333 ns period, so no share
-leaves both sides a margin. Flat setup meets (+0.103 ns) only because the
-worst pins of the two sides differ. The top's tree clocks the 572 result
+The results do not hold their share. The top side of stage n+7 takes up to
+11.043 ns (``res_tag`` of ``u_corr0``, after the top's result stage has
+resized the buffer that drove its wire slowly) and the partition side
+2.161 ns, 13.204 ns together against the 13.333 ns period, so the 80% share
+leaves the top 0.377 ns short while the partition keeps 0.506 ns. Flat
+setup meets (+0.388 ns). The top's tree clocks the 572 result
 capture registers 0.60 ns after its other registers (top floorplan, section
 9), which gives stage n+7 its time but leaves the top a hold need below the
--min of 0 at the result pins: 0.522 ns at ss_100C_1v60 (``res_valid`` of
-``u_corr0``) and 0.195 ns at ff_n40C_1v95. Flat hold meets only through the
+-min of 0 at the result pins: 0.338 ns at ss_100C_1v60 (``res_energy[16]``
+of ``u_corr3``) and 0.133 ns at ff_n40C_1v95. Flat hold meets only through the
 partition's own clock-to-output. Three attempts have missed the budget:
 
 .. table:: Attempts at the result budget
@@ -329,7 +330,7 @@ placement"). Its worst setup path was the n+7 stage from
 budget then left the top.
 
 The partition budgets of section 4 come from ``make flat`` on the sign-off
-layouts and parasitics of corr_signoff_5 and trg_signoff_10 (run records
+layouts and parasitics of corr_signoff_7 and trg_signoff_14 (run records
 "Partition sign-off" and "Top sign-off runs"), with the budgets of
 ``constraints/pastor_corr.sdc`` at commit 5aa7e48. Each instance at
 ss_100C_1v60 in ``func`` is given below. The partition side is the same for
@@ -341,30 +342,30 @@ load on the port buffers.
    ========  ========  ======  =======  ========  ======  ======  =========  ======  ========  ======
    Instance  Ports     Share   Outside  Top side  Margin  Inside  Partition  Margin  In place  Early
    ========  ========  ======  =======  ========  ======  ======  =========  ======  ========  ======
-   u_corr0   win_*     50%     6.667    2.411     4.256   6.667   3.286      3.380   3.036     0.561 
-   u_corr0   ld_*      70%     9.333    6.613     2.720   4.000   2.826      1.173   2.713     1.174 
-   u_corr0   rst_n     50%     6.667    3.091     3.576   6.667   2.519      4.148   2.452     2.263 
-   u_corr0   res_*     80%     10.666   10.995    -0.329  2.667   2.161      0.506   2.450     -0.522
-   u_corr0   scan_in   60%     8.000    5.499     2.501   5.333   2.648      2.685   2.575     1.759 
-   u_corr0   scan_out  60%     8.000    4.355     3.645   5.333   2.402      2.931   2.656     1.66  
-   u_corr1   win_*     50%     6.667    2.468     4.199   6.667   3.286      3.380   3.037     0.633 
-   u_corr1   ld_*      70%     9.333    6.096     3.237   4.000   2.826      1.173   2.711     1.5   
-   u_corr1   rst_n     50%     6.667    4.604     2.062   6.667   2.519      4.148   2.439     3.632 
-   u_corr1   res_*     80%     10.666   11.186    -0.520  2.667   2.161      0.506   2.450     -0.161
-   u_corr1   scan_in   60%     8.000    4.946     3.054   5.333   2.648      2.685   2.592     1.139 
-   u_corr1   scan_out  60%     8.000    3.984     4.016   5.333   2.402      2.931   2.658     1.495 
-   u_corr2   win_*     50%     6.667    3.436     3.230   6.667   3.286      3.380   3.073     0.697 
-   u_corr2   ld_*      70%     9.333    6.117     3.216   4.000   2.826      1.173   2.735     1.18  
-   u_corr2   rst_n     50%     6.667    4.745     1.922   6.667   2.519      4.148   2.452     3.763 
-   u_corr2   res_*     80%     10.666   11.121    -0.455  2.667   2.161      0.506   2.413     -0.072
-   u_corr2   scan_in   60%     8.000    5.902     2.098   5.333   2.648      2.685   2.644     1.352 
-   u_corr2   scan_out  60%     8.000    5.431     2.569   5.333   2.402      2.931   2.659     2.603 
-   u_corr3   win_*     50%     6.667    4.538     2.129   6.667   3.286      3.380   3.015     0.499 
-   u_corr3   ld_*      70%     9.333    7.290     2.043   4.000   2.826      1.173   2.698     1.183 
-   u_corr3   rst_n     50%     6.667    6.132     0.535   6.667   2.519      4.148   2.409     5.018 
-   u_corr3   res_*     80%     10.666   10.595    0.072   2.667   2.161      0.506   2.410     -0.217
-   u_corr3   scan_in   60%     8.000    5.117     2.883   5.333   2.648      2.685   2.621     1.129 
-   u_corr3   scan_out  60%     8.000    4.742     3.258   5.333   2.402      2.931   2.661     2.263 
+   u_corr0   win_*     50%     6.667    2.437     4.229   6.667   3.286      3.380   3.005     0.63
+   u_corr0   ld_*      70%     9.333    7.010     2.323   4.000   2.826      1.173   2.650     0.989
+   u_corr0   rst_n     50%     6.667    4.149     2.517   6.667   2.519      4.148   2.426     3.241
+   u_corr0   res_*     80%     10.666   11.043    -0.377  2.667   2.161      0.506   2.425     0.303
+   u_corr0   scan_in   60%     8.000    5.509     2.491   5.333   2.648      2.685   2.568     1.719
+   u_corr0   scan_out  60%     8.000    4.285     3.715   5.333   2.402      2.931   2.644     1.575
+   u_corr1   win_*     50%     6.667    2.287     4.379   6.667   3.286      3.380   3.039     0.593
+   u_corr1   ld_*      70%     9.333    5.676     3.657   4.000   2.826      1.173   2.640     1.388
+   u_corr1   rst_n     50%     6.667    5.094     1.573   6.667   2.519      4.148   2.460     4.097
+   u_corr1   res_*     80%     10.666   10.907    -0.240  2.667   2.161      0.506   2.422     -0.23
+   u_corr1   scan_in   60%     8.000    4.891     3.109   5.333   2.648      2.685   2.574     1.168
+   u_corr1   scan_out  60%     8.000    4.019     3.981   5.333   2.402      2.931   2.648     1.471
+   u_corr2   win_*     50%     6.667    2.655     4.011   6.667   3.286      3.380   3.034     0.534
+   u_corr2   ld_*      70%     9.333    6.487     2.846   4.000   2.826      1.173   2.680     1.13
+   u_corr2   rst_n     50%     6.667    5.849     0.818   6.667   2.519      4.148   2.382     4.778
+   u_corr2   res_*     80%     10.666   10.906    -0.239  2.667   2.161      0.506   2.399     -0.072
+   u_corr2   scan_in   60%     8.000    5.845     2.155   5.333   2.648      2.685   2.654     1.378
+   u_corr2   scan_out  60%     8.000    5.644     2.355   5.333   2.402      2.931   2.652     2.761
+   u_corr3   win_*     50%     6.667    3.677     2.990   6.667   3.286      3.380   3.011     0.339
+   u_corr3   ld_*      70%     9.333    6.784     2.549   4.000   2.826      1.173   2.681     1.217
+   u_corr3   rst_n     50%     6.667    6.344     0.323   6.667   2.519      4.148   2.391     5.227
+   u_corr3   res_*     80%     10.666   10.464    0.202   2.667   2.161      0.506   2.398     -0.338
+   u_corr3   scan_in   60%     8.000    5.487     2.513   5.333   2.648      2.685   2.578     1.16
+   u_corr3   scan_out  60%     8.000    5.343     2.657   5.333   2.402      2.931   2.650     2.327
    ========  ========  ======  =======  ========  ======  ======  =========  ======  ========  ======
 
 The early column is the room that the top leaves for the -min of 0: for an
@@ -372,13 +373,13 @@ input its earliest arrival after the mean clock, and for an output the time
 before the mean clock, hold uncertainty included, at which the top's hold
 requirement ends. A negative figure is a break. At ff_n40C_1v95 every setup
 share holds with 1.7 ns or more, and the early figures of the results are
--0.195 ns (``u_corr0``), -0.061 ns (``u_corr1``), -0.046 ns (``u_corr2``)
-and -0.125 ns (``u_corr3``).
++0.071 ns (``u_corr0``), -0.123 ns (``u_corr1``), -0.033 ns (``u_corr2``)
+and -0.133 ns (``u_corr3``).
 
 Every share but the results therefore holds in all four instances at both
-corners and in both modes, with a worst margin of 0.535 ns (``rst_n`` of
-``u_corr3``). The flat setup slack is +0.103 ns at ss_100C_1v60 and +3.207
-ns at ff_n40C_1v95 in ``func``, and flat hold is +0.247 ns and +0.019 ns
+corners and in both modes, with a worst margin of 0.323 ns (``rst_n`` of
+``u_corr3``). The flat setup slack is +0.388 ns at ss_100C_1v60 and +3.236
+ns at ff_n40C_1v95 in ``func``, and flat hold is +0.294 ns and +0.012 ns
 (section 8). ``make flat-budget-bad`` gives the results 70% in a copy of the
 partition SDC and fails, as it must, on their top side against 9.333 ns.
 

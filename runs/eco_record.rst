@@ -23,9 +23,10 @@ with the template (29 new flip-flops). In the top, the AHB-Lite slave holds
 and reads back the field, the crossing's held data widen from 32 to 36 bits,
 and the loader sends the field in the configuration beat (19 new
 flip-flops). The patch was written by comparing the register cones of two
-syntheses, copied into the routed databases, placed in free sites and
-routed incrementally (run records "Partition envelope ECO" and "Top
-envelope ECO").
+syntheses, copied into the routed databases and placed in free sites. The
+partition's touched nets were routed incrementally, as were the top's in
+trg_feco_17; the top target now routes every net of the patched top again
+(run records "Partition envelope ECO" and "Top envelope ECO").
 
 .. table:: Instances changed against the signed database
 
@@ -82,11 +83,16 @@ loads, a stress case, as in the frozen sign-off.
 3 Top before and after
 ======================
 
-The table below compares the sign-off of the frozen top (trg_signoff_13,
-SIGNOFF PASS) with that of the ECO top (trg_feco_17, SIGNOFF FAIL). The
-ECO top is not signed off. Its misses come from the detours that the
-incremental global route gives the touched load bus nets across the spine
-("Top envelope ECO", sections 5, 6 and 8).
+The table below compares the sign-off of the frozen top that trg_feco_17
+was made on (trg_signoff_13, SIGNOFF PASS) with that of the ECO top
+(trg_feco_17, SIGNOFF FAIL). The ECO top is not signed off. Its misses come
+from the detours that the incremental global route gives the touched load
+bus nets across the spine ("Top envelope ECO", sections 5, 6 and 8). The
+frozen top of record is now that of the result stage (trg_result_3,
+trg_signoff_14), which differs from trg_clock_1 by one resized buffer and
+its nets. The ECO top made on it with the full route (trg_feco_19) has not
+finished, so no ECO of the frozen top of record exists yet ("Top envelope
+ECO", section 9).
 
 .. table:: Top sign-off, frozen and ECO
 
@@ -199,9 +205,9 @@ them; the flat check does.
 5 Not checked
 =============
 
-* The detours of the ECO top were not worked on the repaired frozen top.
-  The three kinds of attempt to route them direct ran on the earlier
-  frozen top (trg_feco_8 to trg_feco_15) and did not converge.
+* The full route of the patched top, which mends the detours at the
+  global route, has not reached a routed database on the frozen top of
+  record (trg_feco_19), and its timing after the route is unknown.
 * ``signoff run --release`` passes on the ECO partition
   (corr_feco_release_3 and corr_feco_release_4). It was not run on the ECO
   top, whose sign-off fails.

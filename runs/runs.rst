@@ -228,6 +228,22 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              SIGNOFF PASS, 29 checks
    corr_feco\_     release       +0.611     0.000      +0.032     0           0          226,876     \-      --release on corr_feco_12: SIGNOFF
    release_4                                                                                                 PASS, 30 checks
+   trg_result_1    result        +0.431     0.000      +0.014     0           0          \-          \-      buffers over 0.45 ns on every result
+                   stage                                                                                     path over its share: 9 resized,
+                                                                                                             flat top side 11.041 ns
+   trg_signoff\_   sign-off,     \-         \-         \-         0           \-         \-          \-      trg_result_1 with 12 restored cells
+   14a             stopped                                                                                   misoriented: grid fails, stopped
+   trg_signoff\_   sign-off,     \-         \-         \-         0           \-         \-          \-      trg_result_1 fixed: two pins at
+   14b             stopped                                                                                   0.7507 ns over the slew limit, stopped
+   trg_result_2    result        \-         \-         \-         0           0          \-          \-      drivers of nets over 0.72 ns too: 7
+                   stage                                                                                     pins over the limit after the route
+   trg_result_3    result        +0.415     0.000      +0.013     0           0          \-          \-      worst result path alone: place18593
+                   stage                                                                                     buf_4 to buf_12 in place
+   trg_feco_18     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route on trg_result_1: stopped
+                   full route                                                              28                in its first diode round (906
+                                                                                                             diodes), top replaced
+   trg_feco_19     top ECO,      \-         \-         \-         0           not        \-          \-      full route on trg_result_3: detailed
+                   full route                                                              finished          route not finished at this record
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names

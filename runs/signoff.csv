@@ -26,7 +26,7 @@ pastor_corr_eco,timed_endpoints,10716
 pastor_corr_eco,wire_length_um,1.01171e+06
 pastor_trg,bench_latency_cycles,13
 pastor_trg,bench_scores_per_cycle,4
-pastor_trg,cell_area_um2,402720
+pastor_trg,cell_area_um2,402733
 pastor_trg,core_area_um2,5.46347e+06
 pastor_trg,die_area_um2,5.56203e+06
 pastor_trg,excepted_endpoints,366
@@ -35,10 +35,10 @@ pastor_trg,hold_slack_ns,0.012096
 pastor_trg,max_delays_ns,13.333
 pastor_trg,period_ns,13.333
 pastor_trg,power_mw,200.36
-pastor_trg,setup_slack_ns,0.272124
+pastor_trg,setup_slack_ns,0.412717
 pastor_trg,synth_cells,43394
 pastor_trg,timed_endpoints,16220
-pastor_trg,wire_length_um,3.01665e+06
+pastor_trg,wire_length_um,3.01664e+06
 pastor_trg_eco,bench_latency_cycles,13
 pastor_trg_eco,bench_scores_per_cycle,4
 pastor_trg_eco,cell_area_um2,404629

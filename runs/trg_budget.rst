@@ -88,3 +88,47 @@ the signed layouts above.
 No database was written, so nothing was routed, extracted or signed off,
 and the probe's figures are on routed parasitics for the unchanged nets and
 none for the new ones. Flat timing was not run on the probe's netlist.
+
+3 Result path drivers (trg_result_1 to trg_result_3)
+====================================================
+
+The top was routed again with the LINK read repair (trg_route_15,
+trg_clock_1), and on its sign-off layout (trg_signoff_13) flat timing gave
+a top side of 11.199 ns at ``u_corr0/res_tag``, worse than the 11.186 ns of
+trg_signoff_10. The path runs from the partition pin through a chain of
+wire buffers across the spine, and one buf_4 of it (``place18593``) drove
+0.129 pF at a slew of 0.560 ns and took 0.720 ns:
+
+::
+
+    0.129    0.560    0.720   10.645 ^ place18593/X (sky130_fd_sc_hd__buf_4)
+    0.111    0.351    0.613   11.258 ^ place18591/X (sky130_fd_sc_hd__buf_6)
+
+A stage after the clock leaf stage (``flow/pastor_trg/result_drive.tcl``,
+``6_5_result``) resizes such buffers in place on the routed top, reroutes
+their nets and runs diode rounds. Its three versions are listed below.
+
+.. table:: Versions of the result stage on trg_clock_1
+
+   ============  ========================================  ====================================================
+   Run           Buffers taken                             Result
+   ============  ========================================  ====================================================
+   trg_result_1  every buffer over 0.45 ns on the worst    21 resized, 12 of them back to their size for want
+                 path of each result pin over its share    of room within 5 um, 9 kept; 17 nets routed again,
+                                                           two diode rounds, 0 violations. Sign-off
+                                                           (trg_signoff_14b) failed the slew limit at two pins
+                                                           of ``net17066`` (0.7507 ns against 0.75 ns)
+   trg_result_2  as trg_result_1, and the driver of every  16 more drivers resized; the new route left 7 pins
+                 net over 0.72 ns                          over the limit on the flow's extraction (up to
+                                                           0.77 ns on ``net22298``, whose driver found no
+                                                           room), so the stage failed
+   trg_result_3  the worst result pin's path alone         ``place18593`` buf_4 to buf_12 in place, its nets
+                                                           routed again with no diode round, no pin over the
+                                                           slew limit
+   ============  ========================================  ====================================================
+
+A first try of trg_result_1 put the 12 buffers that found no room back at
+their places without their orientation, so their supply pins missed the
+rails, and the sign-off's grid check failed on 12 cells (trg_signoff_14a,
+stopped). The orientation is now set before the location, since
+``setOrient`` moves an instance about its origin.

@@ -840,24 +840,81 @@ worse. The frozen top was routed again in trg_route_15, so the spine's free
 tracks lie elsewhere, and the same nets take other detours. No attempt to
 route them direct was made on this layout.
 
-9 Open
-======
+9 Full route (trg_feco_18, trg_feco_19)
+=======================================
 
-No ECO top is signed off. Its database is that of trg_feco_17, and the
-open items are these:
+The detours of trg_feco_17 come from the incremental global route, which
+keeps every frozen net at its stored route. The nets of the patch that
+leave their pin box furthest all run between the loader's registers in the
+channel between the SRAM rows (y = 547 to 585 um) and the spine
+(y = 1,030 to 1,316 um), through the 60 um channel between the columns of
+``u_sram_e0`` and ``u_sram_c0``, or along the spine at the loader. Their
+routed wire against their pin box, from the DEF of trg_feco_17:
 
-* The detours of the touched nets, open after three kinds of attempt on
-  the earlier frozen top: pin boxes as guides in the patch session
-  (trg_feco_8 to trg_feco_10), a global route without capacity for every
-  touched net (trg_feco_11), and a repair session on the routed patch that
-  routes the detoured nets direct (trg_feco_13 to trg_feco_15). Each was
-  stopped with over a thousand violations left. On the repaired frozen top
-  they give setup -5.115 ns at ss_100C_1v60, 182 slew pins, 9 capacitance
-  pins and three antenna ratios (trg_feco_17). Buffers on the global
-  route's parasitics ahead of the detailed route were not tried: they would
-  meet the slew limit on the detoured wires, but not the setup time that
-  the wire adds (section 6.2). The cause is the wire that the patch adds
-  across the spine and the channel between the SRAM columns.
-* The new register ``u_ctrl.loader_config_reg`` drives 706 fF on its
-  output net at ss_100C_1v60.
+::
+
+    ld_beat[2]                wire 4832 um  pin box 265 um  pins 5
+    net25338                  wire 4192 um  pin box 180 um  pins 5
+    eco_ld_data[4]            wire 3987 um  pin box 213 um  pins 3
+    net25334                  wire 3833 um  pin box 189 um  pins 2
+    net25295                  wire 2138 um  pin box 492 um  pins 2
+
+No frozen net of trg_signoff_13 comes within a factor of three of these. A
+global route of every net of the patched top, with the wires removed and
+the top's own layer adjustments, had no overflow and gave these nets
+207 to 635 um of guide (net25334 207 um, net25338 255 um, net25295
+587 um), so the capacity is there once the frozen nets may move. The ECO
+top now routes every net again on the patched placement
+(``ECO_TOP_GLOBAL=full``, commit a086f77): placement, the clock tree and
+every frozen cell stay, every wire is new.
+
+Two first tries stopped in the detailed route's guide check with
+DRT-0222 (``Pin hold25165/X is not visited by any guide``). ``hold25165``
+is a hold buffer on ``hwdata[31]`` whose only load the patch removes. The
+dead-gate sweep took delay cells (``dlygate4sd3_1``) for latches and kept
+it, and its one-pin net has no guide. The incremental route had never
+looked at that net. Delay cells are now swept like other gates.
+
+.. table:: Full routes of the patched top (ss_100C_1v60 on global route estimates)
+
+   ===========  ============  ==============  ============  ==========  ==============================
+   Run          Frozen top    Global route    Setup, hold   Slew pins   Detailed route
+                              overflow        ff (est.)     (est.)
+   ===========  ============  ==============  ============  ==========  ==============================
+   trg_feco_18  trg_result_1  0               -0.852,       174         0 violations at pass 28
+                                              -0.053 ns                 (1 h 23 min, 11 threads)
+   trg_feco_19  trg_result_3  0               -0.771,       110         199 violations after pass 13
+                                              -0.033 ns                 (1 h 15 min), running
+   ===========  ============  ==============  ============  ==========  ==============================
+
+The global route's estimates are pessimistic on this top: the frozen top
+read -0.437 ns at its global route and +0.142 ns once routed (trg_route_15).
+After the detailed route of trg_feco_18, 374 nets broke an antenna rule,
+and the first diode round put in 906 diodes, whose route stood at 3,272
+violations after 8 passes when the run was stopped, since its frozen top
+had been replaced by that of trg_result_3. Diodes do not count in the
+sign-off's instances changed (trg_feco_17 counted 191 cells added where the
+flow counted 283 with its diodes). trg_feco_19 runs the same target on the
+frozen top of trg_result_3, in a folder of its own
+(``ECO_TOP_OUT=build/pastor_trg_eco2``); its late passes run almost on one
+thread, six to ten minutes each. Neither run reached a sign-off, so the
+revised top of record stays that of trg_feco_17.
+
+10 Open
+=======
+
+No ECO top is signed off. The last finished database is that of
+trg_feco_17, made on the frozen top of trg_clock_1, which the result stage
+(trg_result_3) has since replaced, so it is not an ECO of the frozen top of
+record. The open items are these:
+
+* The full route of trg_feco_19 on the frozen top of trg_result_3 must
+  finish its detailed route and diode rounds, and be signed off with the
+  project's scripts. Its timing after the route is not yet known; the
+  global route's estimates gave setup -0.771 ns at ss_100C_1v60 and hold
+  -0.033 ns at ff_n40C_1v95, which the finish session's extraction and the
+  sign-off will judge.
+* Until then the revised top's misses are those of trg_feco_17: setup
+  -5.115 ns at ss_100C_1v60, 182 slew pins, 9 capacitance pins and three
+  antenna ratios, from the detours of the incremental route.
 * Release 1.0 waits for a signed ECO top.

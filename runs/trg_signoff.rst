@@ -707,3 +707,72 @@ check compares every figure with those that trg_signoff_13 recorded:
 
 It passed with the project's row ``flat`` in ``signoff/pending``, whose key
 names no design.
+
+Result stage (trg_signoff_14)
+=============================
+
+The top then took a last stage on the routed database that resizes the
+slow buffer of the worst result path (``flow/pastor_trg/result_drive.tcl``,
+run record "Top result budget", section 3). The first version of the stage
+(trg_result_1) was signed twice and both runs were stopped once a check had
+failed: trg_signoff_14a failed the grid check on 12 cells that the stage
+had put back without their orientation, and trg_signoff_14b, after the fix,
+failed the slew limit:
+
+::
+
+    fail slew/func/ss_100C_1v60: 2 pins over; worst _47571_/A 0.7507 ns (at most 0.75), _47386_/A 0.7507 ns (at most 0.75)
+
+Run trg_signoff_14 is ``signoff run signoff/pastor_trg.toml -j 5 --record``
+at commit 32bbd67 on the layout of trg_result_3, which differs from that of
+trg_clock_1 by ``place18593`` (buf_4 to buf_12) and the wires of its nets.
+It gave SIGNOFF PASS with 30 checks in 2 h 22 min, beside the envelope
+ECO's route, with no row of ``signoff/pending`` in use for the top.
+
+.. table:: Top sign-off before and after the result stage
+
+   ===================================  ====================  ====================
+   Figure                               trg_signoff_13        trg_signoff_14
+   ===================================  ====================  ====================
+   Setup WNS func, ss / tt / ff         +0.272 / +2.517 /     +0.413 / +2.517 /
+                                        +3.140 ns             +3.141 ns
+   Hold WNS func, ss / tt / ff          +0.294 / +0.084 /     +0.294 / +0.084 /
+                                        +0.012 ns             +0.012 ns
+   Setup WNS shift, ss / tt / ff        +9.543 / +11.309 /    +9.543 / +11.309 /
+                                        +12.048 ns            +12.048 ns
+   Slew pins over 0.75 ns, worst        0, 0.749 ns           0, 0.7493 ns
+   Clock slew, worst (tt)               131.83 ps             131.83 ps
+   Port skew at clk, ss                 0.242 ns              0.242 ns
+   Power on the workload, tt            200.36 mW             200.36 mW
+   Mutants, all and control             27/30, 19/20          27/30, 19/20
+   ===================================  ====================  ====================
+
+The worst setup path at ss_100C_1v60 is now ``u_corr1/res_corr[11]`` to
+``u_norm1.margin_sum[37]_reg``. The project's own runs on this layout
+(``FLAT_SOURCE=signoff``, ``SIM_STAGE=6_final``) gave the results below.
+
+.. table:: Project scripts on trg_signoff_14
+
+   ================  ======  ==============================================
+   Script            Result  Figures
+   ================  ======  ==============================================
+   flat              FAIL    setup +0.388 ns at ss and hold +0.012 ns at ff,
+                             met in both modes; the result budget breaks
+                             (top side 11.043 ns at ``u_corr0/res_tag``,
+                             0.338 ns below the -min at
+                             ``u_corr3/res_energy[16]``)
+   flat-bad          pass    fails on its bad input, as it must
+   flat-budget-bad   pass    fails on its bad budget, as it must
+   flat-slack-bad    pass    fails on setup slack with the budgets intact
+   measure           pass    static drop 0.886% (VPWR), 0.870% (VGND)
+   measure-bad       pass    fails on its bad inputs, as it must
+   scan-shift        pass    32 chains, 1,322 cycles, no mismatch
+   scan-shift-bad    pass    fails on its bad input, as it must
+   four-state        pass    no X or Z on the checked outputs after reset
+   four-state-bad    pass    fails on its bad input, as it must
+   ================  ======  ==============================================
+
+Run trg_release_3 (``signoff run
+signoff/pastor_trg.toml --release -j 8 --out build/signoff/trg_release``)
+was started on the same layout at commit 32bbd67 after trg_signoff_14 had
+recorded its figures, and had not finished when this record was written.

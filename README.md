@@ -26,39 +26,40 @@ under `runs/`). The partition figures come from its rebuild at commit
 5aa7e48 (corr_signoff_5, rebuilt unchanged as corr_signoff_6 and, at commit
 1af71fd, as corr_signoff_7). The top's come from its build by `make` at
 commit 1af71fd on those views (route trg_route_15, ECO stage trg_eco_10,
-clock leaf stage trg_clock_1), on the RTL of the freeze (commit ab17e40)
-with the LINK read repair of commit 1af71fd. They were judged by
-trg_signoff_13a, a run of the layout and timing checks in a folder of its
-own, and by trg_signoff_13, the whole run on the same layout, with flat
-timing on its parasitics. SRAM timing rests on its typical-only model,
+clock leaf stage trg_clock_1) and the result stage of commit 32bbd67
+(trg_result_3), on the RTL of the freeze (commit ab17e40) with the LINK
+read repair of commit 1af71fd. They were judged by trg_signoff_14, the whole
+run on that layout, with flat timing on its parasitics. SRAM timing rests on its typical-only model,
 so paths through the SRAMs are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Sample clock, partition | 13.333 ns at ss_100C_1v60, 5% OCV, 400 ps setup uncertainty | setup +0.506 ns extracted (func, ss); +1.378 ns tt, +1.727 ns ff | corr_signoff_5 |
-| Sample clock, top | as above | +0.272 ns on the partition's views (func, ss); flat +0.261 ns | trg_signoff_13a, flat on trg_signoff_13 |
-| Hold | 50 ps uncertainty, also at ff_n40C_1v95 | partition +0.051 ns; top +0.012 ns on the views; flat +0.294 ns at ss, +0.012 ns at ff | corr_signoff_7, trg_signoff_13a, flat on trg_signoff_13 |
-| Port budgets | 65% in, 45% out, 40% on AHB-Lite | pass at both levels | corr_signoff_7, trg_signoff_13a |
-| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.199 ns against 10.666 ns, and up to 0.338 ns below the -min of 0 ns (open after three attempts) | flat on trg_signoff_13, trg_budget_1 |
+| Sample clock, top | as above | +0.413 ns on the partition's views (func, ss); flat +0.388 ns | trg_signoff_14, flat on it |
+| Hold | 50 ps uncertainty, also at ff_n40C_1v95 | partition +0.051 ns; top +0.012 ns on the views; flat +0.294 ns at ss, +0.012 ns at ff | corr_signoff_7, trg_signoff_14, flat on it |
+| Port budgets | 65% in, 45% out, 40% on AHB-Lite | pass at both levels | corr_signoff_7, trg_signoff_14 |
+| Partition port budgets | one set for all four instances | every group holds in all four but the results: top side up to 11.043 ns against 10.666 ns, and up to 0.338 ns below the -min of 0 ns (open after three attempts) | flat on trg_signoff_14, trg_budget_1 |
 | Partition utilization | 50% at 2.5:1 | 50.42% routed, core 427.80 x 1,068.96 um, die 437.00 x 1,079.84 um | corr_signoff_7 |
-| Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_7, trg_signoff_13a |
+| Routing layers | partition met1 to met4, top met1 to met5 | both levels routed with 0 router violations and 0 antenna nets | corr_signoff_7, trg_signoff_14 |
 | Channels between partitions | at most 30 um | 10.12 um | trg_signoff_2 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_7, make measure on trg_signoff_13 |
-| DRC and LVS | none | 0 DRC and LVS clean at both levels | corr_signoff_7, trg_signoff_13 |
-| Trigger latency | at most 14 cycles | 13 cycles | trg_signoff_13 |
-| Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle | trg_signoff_13 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% | corr_signoff_7, trg_signoff_13 |
-| Mutants | 85% of all, 70% of control | partition's own bench 30/30 and 20/20; top 27/30 and 19/20 | corr_signoff_7, trg_signoff_13 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.020%; top 0.866% at the partition pins fed at its met5 strap ends, sum 0.886% (VPWR) and 0.870% (VGND) | corr_signoff_7, make measure on trg_signoff_14 |
+| DRC and LVS | none | 0 DRC and LVS clean at both levels | corr_signoff_7, trg_signoff_14 |
+| Trigger latency | at most 14 cycles | 13 cycles | trg_signoff_14 |
+| Throughput | four normalized scores per cycle, no stalls | 4.0 scores per cycle | trg_signoff_14 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.6% | corr_signoff_7, trg_signoff_14 |
+| Mutants | 85% of all, 70% of control | partition's own bench 30/30 and 20/20; top 27/30 and 19/20 | corr_signoff_7, trg_signoff_14 |
 | Template length | 24 to 32 taps, size-driven | 24 taps | first synthesis |
 | Partition size | about 19,000 cells | 26,354 logic cells at synthesis, 31,024 placed | corr_signoff_7 |
-| Top's own size | about 15,000 cells | 41,686 logic cells at synthesis, 57,495 placed | trg_signoff_13 |
+| Top's own size | about 15,000 cells | 41,686 logic cells at synthesis, 57,495 placed | trg_signoff_14 |
 
 `signoff run` gives SIGNOFF PASS on both levels with the LINK read repair:
 the partition (corr_signoff_7, 28 checks, with the figures of corr_signoff_5,
-whose `signoff run --release` passed 29) and the top (trg_signoff_13, 30
+whose `signoff run --release` passed 29) and the top (trg_signoff_14, 30
 checks, with 200.36 mW on the workload), with no pending row in use for
-either, and `signoff run --release` passes on both (corr_signoff_5 with 29
-checks, trg_release_2 with 31). The top's layout passes once
+either. `signoff run --release` passed on the partition (corr_signoff_5,
+29 checks) and on the top before its result stage (trg_release_2, 31
+checks); on the top of trg_signoff_14 it is trg_release_3, listed in the
+run record "Top sign-off runs". The top's layout passes once
 a last stage (`flow/pastor_trg/clock_leaf.tcl`) has moved one leaf buffer
 of the result capture tree, which the tree builder had left 217 um from its
 registers, to them: the clock slew at tt_025C_1v80 fell from 150.48 ps
@@ -68,7 +69,12 @@ top: it balances the port taps, resizes in place the driver of every net
 over the slew limit (the long load bus nets that the route's diodes had
 loaded), and repairs the clk inputs' hold 0.15 ns below their budget for
 flat timing; 393 slew pins went to 0 (trg_eco_10), after the antenna rounds
-of the route stage had taken 166 nets over the ratio to 0. On this layout
+of the route stage had taken 166 nets over the ratio to 0. The result stage
+(`flow/pastor_trg/result_drive.tcl`) then resizes in place the buffer that
+drove the worst result path's wire at 0.56 ns (`place18593` on
+`u_corr0/res_tag`, buf_4 to buf_12), which took the result budget's top
+side from 11.199 ns (trg_signoff_13) to 11.043 ns and setup at ss from
++0.272 to +0.413 ns. On this layout
 flat timing meets setup and hold in both modes at ss_100C_1v60 and
 ff_n40C_1v95 and fails on the result budget alone, and its bad inputs,
 `make flat-slack-bad` among them, fail as they must. The scan shift and
@@ -77,8 +83,8 @@ sign-off runs". What is open:
 
 - the partition's result budget: flat timing fails on it (a row of
   `signoff/pending`). The top side of the results group takes up to
-  11.199 ns against the 10.666 ns of its share, the partition side
-  2.161 ns, 13.360 ns together against the 13.333 ns period, and the top's
+  11.043 ns against the 10.666 ns of its share, the partition side
+  2.161 ns, 13.204 ns together against the 13.333 ns period, and the top's
   late result capture clock breaks the -min of 0 at the result pins by up
   to 0.338 ns ("Pastor-TRG timing budgets",
   section 4). Three attempts have missed it: 85% outside on the partition
@@ -87,8 +93,9 @@ sign-off runs". What is open:
   routed top (trg_budget_1, top side 11.931 ns after repair, run record
   "Top result budget"). It stays open, and would close with a spare
   pipeline cycle in stage n+7, which the frozen RTL does not have;
-- the worst slew of the top is 0.749 ns against 0.75 ns, so its margin is
-  thin;
+- the worst slew of the top is 0.7493 ns against 0.75 ns, so its margin is
+  thin; resizing every result buffer over 0.45 ns (trg_result_1) put two
+  pins at 0.7507 ns;
 - the partition's power at sign-off is that of its own testbench (28.57 mW
   of random windows and loads), a stress case rather than the workload's
   15.18 mW, and the top counts each partition at that figure;
@@ -100,9 +107,11 @@ eco-partition` ran end to end on the partition of corr_signoff_7
 (corr_feco_10) and gave every figure of corr_feco_9, the ECO partition made
 before the repair. With the bench's probe windows (commit 2e237bb) the same
 layout catches 30 of 30 mutants (corr_feco_11). `make DESIGN=pastor_trg
-eco-top` ran end to end on the frozen top of trg_clock_1 and the views of
-corr_feco_10 (trg_feco_17, at commit 1196c02 with the revised sources of
-commit 1af71fd, whose RTL is that of the head). The partition's sign-off
+eco-top` ran end to end, with the incremental route of that commit, on the
+frozen top of trg_clock_1 and the views of corr_feco_10 (trg_feco_17, at
+commit 1196c02 with the revised sources of commit 1af71fd, whose RTL is that
+of the head). The frozen top has since taken the result stage
+(trg_result_3), so trg_feco_17 is not an ECO of the frozen top of record. The partition's sign-off
 was run again from the tree (corr_feco_12) once the top's first sign-off
 (trg_feco_17a) had failed levels and LVS on a partition configuration that
 named the files by the paths of a copy of the tree.
@@ -142,27 +151,34 @@ The top's envelope ECO (`eco/eco_top.mk`) compares the patched and frozen
 netlists with the SRAMs and partitions as black boxes, copies the changed
 cones into the signed top, and copies the cones of `hrdata[20:16]`, which
 random patterns cannot tell apart, gate by gate. New cells take free sites
-only, and the touched nets are routed incrementally; a last session reads
-the finished layout back with the ECO partition's LEF. In trg_feco_17 the
-route of 311 nets reached 0 violations at its 18th pass and its diode round
-0, and the sign-off (28 checks passed) passes equiv, rtl, bench, frozen, clocks, crossings,
-routing, DRC, LVS, IR, levels and macros. It fails on the detours that the incremental global route
-gives the touched load bus nets across the spine: setup -5.115 ns at
-ss_100C_1v60 (8 endpoints, `u_ctrl.loader_config_reg` to
-`u_corr3/ld_data[4]`), 182 slew pins, 9 capacitance pins and 3 antenna
-nets. The net of `ld_data[4]` carries 626 fF at ss on pins that lie within
-186 by 27 um. Before the repair, on the frozen top of trg_eco_9, the same
-patch gave setup -3.098 ns and 279 slew pins (trg_feco_12m), and three
-kinds of attempt to route the detoured nets direct were stopped short of
-convergence with over a thousand router violations left (run record "Top
-envelope ECO", sections 5 and 6). The ECO top is therefore not signed off.
-The repair session of those attempts stays in `eco/eco_top.mk` behind
-`ECO_TOP_SIZING=1`, outside the default target and CI, and last ran at
-commit 4853b80 (trg_feco_15). Flat timing with both ECO levels (`make REVISION=eco flat`, eco_checks_4)
-fails as the top does, with setup -5.545 ns at ss in func, and breaks the
-load bus budget at `ld_data[4]` (a row of `signoff/pending`). The
-measurement, scan shift and four-state runs pass on the ECO levels, and
-each bad input fails as it must (eco_checks_4).
+only, and a last session reads the finished layout back with the ECO
+partition's LEF. The ECO top of record, trg_feco_17, was made on the frozen
+top of trg_clock_1 with the touched nets routed incrementally. Its sign-off
+(28 checks passed) passes equiv, rtl, bench, frozen, clocks, crossings,
+routing, DRC, LVS, IR, levels and macros, and fails on the detours that the
+incremental global route gives the touched load bus nets round the frozen
+wires of the spine and the SRAM channel: setup -5.115 ns at ss_100C_1v60
+(8 endpoints, `u_ctrl.loader_config_reg` to `u_corr3/ld_data[4]`), 182 slew
+pins, 9 capacitance pins and 3 antenna nets. Flat timing with both ECO
+levels (`make REVISION=eco flat`, eco_checks_4) fails as the top does, with
+setup -5.545 ns at ss in func, and breaks the load bus budget at
+`ld_data[4]` (a row of `signoff/pending`). The measurement, scan shift and
+four-state runs pass on the ECO levels, and each bad input fails as it must
+(eco_checks_4).
+
+`make eco-top` now routes the whole patched top again
+(`ECO_TOP_GLOBAL=full`): every net loses its wires, and a global route of
+every net with the top's own layer adjustments places the formerly
+detoured nets within about 1.3 times their pin box with no overflow. Its
+first run (trg_feco_18) reached 0 router violations at pass 28 and was
+stopped in its first diode round when the frozen top changed; its run on
+the frozen top of record (trg_feco_19) had not finished its detailed route
+when this was written, so no ECO top is signed off and the figures above
+stay those of trg_feco_17 ("Top envelope ECO", section 9). The incremental
+ways (`ECO_TOP_GLOBAL=guides`, `boxes`, `direct`) and the repair session
+behind `ECO_TOP_SIZING=1` stay in the tree, outside the default target and
+CI; `guides` last ran at commit 1196c02 (trg_feco_17) and the repair
+session at commit 4853b80 (trg_feco_15).
 
 The ECO record ("Envelope ECO record" in `runs/`) gives what changed at
 each level, the instance counts and the figures before and after.
@@ -217,8 +233,9 @@ the synthesized top, and the SRAM input check (and its bad input). It took
 Each level is built by stage with `make DESIGN=pastor_corr gds` and
 `make DESIGN=pastor_trg gds` (floorplan, scan, grid, placement, clock tree,
 global route with antenna repair, detailed route, the ECO stage, fill, GDS;
-the top's ECO stage balances its port taps and repairs hold, and a last
-stage moves far clock leaf drivers to their registers). Each stage
+the top's ECO stage balances its port taps and repairs hold, a later stage
+moves far clock leaf drivers to their registers, and a last one resizes the
+slow buffer of the worst result path). Each stage
 writes a checkpoint under `build/<level>/`, runs on a pinned thread count (8
 for the partition, 12 for the top, which is built after it), and is run
 again only when the content of its inputs changes. The top reads the
