@@ -239,11 +239,13 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    stage                                                                                     pins over the limit after the route
    trg_result_3    result        +0.415     0.000      +0.013     0           0          \-          \-      worst result path alone: place18593
                    stage                                                                                     buf_4 to buf_12 in place
+   trg_signoff_14  sign-off      +0.413     0.000      +0.012     0           0          \-          73.68   trg_result_3: SIGNOFF PASS, 30
+                                                                                                             checks, flat top side 11.043 ns
    trg_feco_18     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route on trg_result_1: stopped
                    full route                                                              28                in its first diode round (906
                                                                                                              diodes), top replaced
-   trg_feco_19     top ECO,      \-         \-         \-         0           not        \-          \-      full route on trg_result_3: detailed
-                   full route                                                              finished          route not finished at this record
+   trg_feco_19     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route on trg_result_3: diode
+                   full route                                                              29                rounds running at this record
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names

@@ -132,3 +132,24 @@ their places without their orientation, so their supply pins missed the
 rails, and the sign-off's grid check failed on 12 cells (trg_signoff_14a,
 stopped). The orientation is now set before the location, since
 ``setOrient`` moves an instance about its origin.
+
+The top of trg_result_3 was signed off in trg_signoff_14 (SIGNOFF PASS,
+run record "Top sign-off runs"). Flat timing on its layout and parasitics,
+with corr_signoff_7, gives the figures below against trg_signoff_13.
+
+.. table:: Result budget before and after the result stage (flat, ns)
+
+   ======================================  ==============  ==============
+   Figure                                  trg_signoff_13  trg_signoff_14
+   ======================================  ==============  ==============
+   Worst top side, ss (share 10.666)       11.199          11.043
+   Its pin                                 u_corr0/res_tag u_corr0/res_tag
+   Next worst top side, ss                 10.907          10.907
+   Worst early, ss                         -0.338          -0.338
+   Worst early, ff                         -0.133          -0.133
+   Flat setup WNS, ss, func                +0.261          +0.388
+   Flat hold WNS, ff, func                 +0.012          +0.012
+   ======================================  ==============  ==============
+
+The top side is back under the 11.186 ns of trg_signoff_10 and the early
+side is unchanged, so the result budget stays open with these figures.

@@ -883,8 +883,8 @@ looked at that net. Delay cells are now swept like other gates.
    ===========  ============  ==============  ============  ==========  ==============================
    trg_feco_18  trg_result_1  0               -0.852,       174         0 violations at pass 28
                                               -0.053 ns                 (1 h 23 min, 11 threads)
-   trg_feco_19  trg_result_3  0               -0.771,       110         199 violations after pass 13
-                                              -0.033 ns                 (1 h 15 min), running
+   trg_feco_19  trg_result_3  0               -0.771,       110         0 violations at pass 29
+                                              -0.033 ns                 (2 h 6 min, beside sign-off)
    ===========  ============  ==============  ============  ==========  ==============================
 
 The global route's estimates are pessimistic on this top: the frozen top
@@ -896,9 +896,11 @@ had been replaced by that of trg_result_3. Diodes do not count in the
 sign-off's instances changed (trg_feco_17 counted 191 cells added where the
 flow counted 283 with its diodes). trg_feco_19 runs the same target on the
 frozen top of trg_result_3, in a folder of its own
-(``ECO_TOP_OUT=build/pastor_trg_eco2``); its late passes run almost on one
-thread, six to ten minutes each. Neither run reached a sign-off, so the
-revised top of record stays that of trg_feco_17.
+(``ECO_TOP_OUT=build/pastor_trg_eco2``); its late passes ran almost on one
+thread, six to ten minutes each. After its detailed route 374 nets broke an
+antenna rule again, and its first diode round put in 909 diodes. Neither
+run reached a sign-off, so the revised top of record stays that of
+trg_feco_17.
 
 10 Open
 =======
@@ -909,8 +911,7 @@ trg_feco_17, made on the frozen top of trg_clock_1, which the result stage
 record. The open items are these:
 
 * The full route of trg_feco_19 on the frozen top of trg_result_3 must
-  finish its detailed route and diode rounds, and be signed off with the
-  project's scripts. Its timing after the route is not yet known; the
+  finish its diode rounds, and be signed off with the project's scripts. Its timing after the route is not yet known; the
   global route's estimates gave setup -0.771 ns at ss_100C_1v60 and hold
   -0.033 ns at ff_n40C_1v95, which the finish session's extraction and the
   sign-off will judge.
