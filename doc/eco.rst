@@ -796,14 +796,11 @@ DEF. On the layout of trg_feco_12 (trg_feco_12m) the macro check passes.
 10.5 Outcome
 ------------
 
-The incremental global route sends the touched nets that cross the spine
-under the partitions, or the channel between the SRAM columns, round the
-full gcells. On the frozen top with the LINK read repair the routed ECO
-top misses setup by 5.115 ns at ss_100C_1v60 with 182 slew pins
-(trg_feco_17). On the earlier frozen top every way of routing those nets
-direct was stopped short of convergence, in the patch session (pin boxes,
-a global route without capacity) and in a repair session on the routed
-patch (run record "Top envelope ECO", sections 5 and 6): the wires of the
-frozen top leave no room there on any layer. The ECO top is therefore not
-signed off. The cause lies in the patch, which adds wire across the spine
-and the channel.
+The ECO top of record (trg_feco_17) was routed incrementally on the frozen
+top of trg_clock_1. Its touched nets were sent round the full gcells of the
+spine and the SRAM channel, and it misses setup by 5.115 ns at
+ss_100C_1v60 with 182 slew pins, so it is not signed off. The full route of
+section 10.3 gives those nets direct guides with no overflow and routes
+the whole top to 0 violations (trg_feco_18, trg_feco_19). No full-route ECO
+top has yet been finished and signed off (run record "Top envelope ECO",
+section 9).
