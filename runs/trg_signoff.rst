@@ -774,5 +774,7 @@ The worst setup path at ss_100C_1v60 is now ``u_corr1/res_corr[11]`` to
 
 Run trg_release_3 (``signoff run
 signoff/pastor_trg.toml --release -j 8 --out build/signoff/trg_release``)
-was started on the same layout at commit 32bbd67 after trg_signoff_14 had
-recorded its figures, and had not finished when this record was written.
+was started on the same layout after trg_signoff_14 had recorded its
+figures, and was stopped after its first checks to give the machine to the
+envelope ECO's route. ``--release`` has therefore not been run on the top
+of trg_signoff_14; trg_release_2 passed on the layout of trg_clock_1.
