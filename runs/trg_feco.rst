@@ -884,7 +884,8 @@ looked at that net. Delay cells are now swept like other gates.
    trg_feco_18  trg_result_1  0               -0.852,       174         0 violations at pass 28
                                               -0.053 ns                 (1 h 23 min, 11 threads)
    trg_feco_19  trg_result_3  0               -0.771,       110         0 violations at pass 29
-                                              -0.033 ns                 (2 h 6 min, beside sign-off)
+                                              -0.033 ns                 (2 h 6 min, beside sign-off);
+                                                                        stopped in its diode round
    ===========  ============  ==============  ============  ==========  ==============================
 
 The global route's estimates are pessimistic on this top: the frozen top
@@ -898,9 +899,20 @@ flow counted 283 with its diodes). trg_feco_19 runs the same target on the
 frozen top of trg_result_3, in a folder of its own
 (``ECO_TOP_OUT=build/pastor_trg_eco2``); its late passes ran almost on one
 thread, six to ten minutes each. After its detailed route 374 nets broke an
-antenna rule again, and its first diode round put in 909 diodes. Neither
-run reached a sign-off, so the revised top of record stays that of
-trg_feco_17.
+antenna rule again, and its first diode round put in 909 diodes, whose
+route stood at 35,767 violations after its first pass and 7,783 after its
+fifth, 40 minutes later. The run was stopped there, since its diode rounds,
+finish and sign-off could not end within the time left; the session writes
+no database before its rounds end, so nothing of it was kept. Neither run
+reached a sign-off, so the revised top of record stays that of trg_feco_17.
+
+The full route leaves the diodes of the frozen top on nets whose new wires
+no longer need them, and puts some 900 new ones in after the detailed
+route, each of which the router must reach again. The frozen flow repairs
+antennas on the global route, ahead of its detailed route
+(``flow/global_route.tcl``), and its later diode rounds added only 313, 33
+and 5 diodes. The next run of the full route should do the same; this was
+reasoned from the two runs above and has not been tried.
 
 10 Open
 =======
@@ -910,8 +922,9 @@ trg_feco_17, made on the frozen top of trg_clock_1, which the result stage
 (trg_result_3) has since replaced, so it is not an ECO of the frozen top of
 record. The open items are these:
 
-* The full route of trg_feco_19 on the frozen top of trg_result_3 must
-  finish its diode rounds, and be signed off with the project's scripts. Its timing after the route is not yet known; the
+* A full route on the frozen top of trg_result_3 must be run to the end,
+  best with the antenna repair on its global route, and be signed off with
+  the project's scripts (trg_feco_19 was stopped in its first diode round). Its timing after the route is not yet known; the
   global route's estimates gave setup -0.771 ns at ss_100C_1v60 and hold
   -0.033 ns at ff_n40C_1v95, which the finish session's extraction and the
   sign-off will judge.

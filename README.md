@@ -173,9 +173,10 @@ detoured nets within about 1.3 times their pin box with no overflow. Its
 first run (trg_feco_18) reached 0 router violations at pass 28 and was
 stopped in its first diode round when the frozen top changed. Its run on
 the frozen top of record (trg_feco_19) reached 0 router violations at pass
-29 and was in its diode rounds (909 diodes in the first) when this was
-written, so no ECO top is signed off and the figures above stay those of
-trg_feco_17 ("Top envelope ECO", section 9). The incremental
+29 and was stopped in its first diode round (909 diodes, 7,783 router
+violations after 5 passes) for want of time, so no ECO top is signed off
+and the figures above stay those of trg_feco_17 ("Top envelope ECO",
+section 9). The incremental
 ways (`ECO_TOP_GLOBAL=guides`, `boxes`, `direct`) and the repair session
 behind `ECO_TOP_SIZING=1` stay in the tree, outside the default target and
 CI; `guides` last ran at commit 1196c02 (trg_feco_17) and the repair
