@@ -1073,6 +1073,31 @@ if {$full_global} {
   global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/eco_congestion.rpt
   estimate_parasitics -global_routing
   puts "functional ECO, full global route: [eco_figures]"
+
+  # The new wires break antenna rules on nets whose frozen diodes were
+  # placed for the frozen wires: 374 nets after the detailed route, and a
+  # first diode round of some 900 diodes that the router had to reach again
+  # (trg_feco_18, trg_feco_19). Diodes go in on the global route instead,
+  # with the frozen flow's ratio margin, every placed cell locked, and the
+  # touched nets routed again globally by the repair itself.
+  set grt_antennas [check_antennas -report_file $out_dir/eco_1_grt_before.antenna.rpt]
+  set locked [lock_except [dict create]]
+  repair_antennas -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+  unlock $locked
+  global_connect
+  set grt_left [check_antennas -report_file $out_dir/eco_1_grt.antenna.rpt]
+  set grt_diodes 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number] && $number >= $first_free} {
+      incr grt_diodes
+    }
+  }
+  puts "functional ECO, global route antennas: $grt_antennas nets over, $grt_diodes diodes, $grt_left nets left"
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "functional ECO: no estimate after the diodes: $message"
+  } else {
+    puts "functional ECO, global route with diodes: [eco_figures]"
+  }
 } elseif {$direct_global} {
   global_route -allow_congestion -infinite_cap -congestion_report_file $out_dir/eco_congestion.rpt
 } else {
