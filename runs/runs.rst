@@ -241,6 +241,8 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                    stage                                                                                     buf_4 to buf_12 in place
    trg_signoff_14  sign-off      +0.413     0.000      +0.012     0           0          \-          73.68   trg_result_3: SIGNOFF PASS, 30
                                                                                                              checks, flat top side 11.043 ns
+   trg_release_4   release       +0.413     0.000      +0.012     0           0          \-          73.68   --release on trg_signoff_14's
+                                                                                                             layout: SIGNOFF PASS, 31 checks
    trg_feco_18     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route on trg_result_1: stopped
                    full route                                                              28                in its first diode round (906
                                                                                                              diodes), top replaced

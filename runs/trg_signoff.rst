@@ -776,5 +776,14 @@ Run trg_release_3 (``signoff run
 signoff/pastor_trg.toml --release -j 8 --out build/signoff/trg_release``)
 was started on the same layout after trg_signoff_14 had recorded its
 figures, and was stopped after its first checks to give the machine to the
-envelope ECO's route. ``--release`` has therefore not been run on the top
-of trg_signoff_14; trg_release_2 passed on the layout of trg_clock_1.
+envelope ECO's route. Run trg_release_4 is the same command with ``-j 3``,
+at commit 39c8615, on the same layout, beside the envelope ECO's route. It
+gave SIGNOFF PASS with 31 checks in 4 hours 21 minutes. At the release bars
+the top's own bench passes its 16 runs, the mutants stay at 27 of 30 and
+19 of 20, and the record check compares every figure with those that
+trg_signoff_14 recorded:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pastor_trg: 31 passed; not applicable: frozen, rebuilt, faults

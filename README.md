@@ -57,9 +57,8 @@ the partition (corr_signoff_7, 28 checks, with the figures of corr_signoff_5,
 whose `signoff run --release` passed 29) and the top (trg_signoff_14, 30
 checks, with 200.36 mW on the workload), with no pending row in use for
 either. `signoff run --release` passed on the partition (corr_signoff_5,
-29 checks) and on the top before its result stage (trg_release_2, 31
-checks); on the top of trg_signoff_14 it was started (trg_release_3) and
-stopped unfinished, so it has not been run there. The top's layout passes once
+29 checks) and on the top of trg_signoff_14 (trg_release_4, 31 checks).
+The top's layout passes once
 a last stage (`flow/pastor_trg/clock_leaf.tcl`) has moved one leaf buffer
 of the result capture tree, which the tree builder had left 217 um from its
 registers, to them: the clock slew at tt_025C_1v80 fell from 150.48 ps
@@ -190,9 +189,8 @@ each level, the instance counts and the figures before and after.
 Release 1.0 is not named. Its bar is a clean-checkout `make signoff` with
 SIGNOFF PASS on every configuration, frozen and ECO, and `signoff run
 --release` on each. The partition passes `--release` (corr_signoff_5), as do
-the top with the LINK read repair before its result stage (trg_release_2)
-and the ECO partition (corr_feco_release_4); it has not been run on the top
-of trg_signoff_14. The ECO top fails its sign-off on the detours above
+the top of record (trg_release_4, on the layout of trg_signoff_14) and the
+ECO partition (corr_feco_release_4). The ECO top fails its sign-off on the detours above
 (trg_feco_17), so `--release` was not run on it. No clean-checkout `make
 signoff` has run since commit 4a260c3; it rebuilds every level and takes
 over ten hours.
