@@ -738,8 +738,12 @@ net of its corner.
 The whole top is routed again on the patched placement. Every signal and
 clock net loses its wires, the global route runs over every net with the
 top's own layer adjustments (flow/pastor_trg/route_layers.tcl) and must end
-without overflow, and ``detailed_route`` lays every net afresh. Diode rounds
-follow, with every cell locked while the diodes go in. Each detailed route
+without overflow. Antennas are then repaired on that global route with
+a ratio margin of 30%, as the frozen flow repairs them
+(flow/global_route.tcl), with every placed cell locked while the diodes go
+in, and ``detailed_route`` lays every net afresh. Diode rounds follow for
+the nets that the detailed route still leaves over a ratio, again with
+every cell locked. Each detailed route
 stops after ``ECO_TOP_PASSES`` passes, and the nets that its report names
 at what is left lose their wires and are routed once more. Placement, the
 clock tree and every frozen cell stay as signed, so the ``[frozen]`` table
@@ -801,6 +805,8 @@ top of trg_clock_1. Its touched nets were sent round the full gcells of the
 spine and the SRAM channel, and it misses setup by 5.115 ns at
 ss_100C_1v60 with 182 slew pins, so it is not signed off. The full route of
 section 10.3 gives those nets direct guides with no overflow and routes
-the whole top to 0 violations (trg_feco_18, trg_feco_19). No full-route ECO
-top has yet been finished and signed off (run record "Top envelope ECO",
-section 9).
+the whole top to 0 violations (trg_feco_18 to trg_feco_20). Its diode
+rounds after the detailed route each reroute the whole top; with the
+antenna repair on the global route the first round put in 205 diodes where
+it had put in about 900. No full-route ECO top has yet been finished and
+signed off (run record "Top envelope ECO", section 9).

@@ -307,8 +307,8 @@ supply connection.
                                    of its rerouted load bus nets (setup -5.115 ns at
                                    ss_100C_1v60, 182 slew pins, 9 capacitance pins, 3 antenna
                                    nets); the target now routes the whole patched top again,
-                                   and its run on the frozen top of record (trg_feco_19) was
-                                   stopped in its first diode round
+                                   and its last run on the frozen top of record (trg_feco_20)
+                                   was stopped in its third diode round
    Flat timing of the revision     fails with the revised top of trg_feco_17: setup -5.545 ns at
                                    ss_100C_1v60, and the load bus budget at ``ld_data[4]``
    Hand-off of the revision        written from corr_feco_12 and trg_feco_17, whose top is not

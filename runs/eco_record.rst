@@ -90,10 +90,10 @@ from the detours that the incremental global route gives the touched load
 bus nets across the spine ("Top envelope ECO", sections 5, 6 and 8). The
 frozen top of record is now that of the result stage (trg_result_3,
 trg_signoff_14), which differs from trg_clock_1 by one resized buffer and
-its nets. The ECO top made on it with the full route (trg_feco_19) was
-stopped in its first diode round, so no ECO of the frozen top of record
-exists yet ("Top envelope
-ECO", section 9).
+its nets. The ECO tops made on it with the full route were stopped in
+their diode rounds (trg_feco_19 in its first, trg_feco_20, with diodes on
+its global route, in its third), so no ECO of the frozen top of record
+exists yet ("Top envelope ECO", section 9).
 
 .. table:: Top sign-off, frozen and ECO
 
@@ -208,8 +208,8 @@ them; the flat check does.
 
 * The full route of the patched top, which mends the detours at the
   global route, has not reached a routed database on the frozen top of
-  record (trg_feco_19 was stopped in its first diode round), and its timing
-  after the route is unknown.
+  record (trg_feco_20 was stopped in its third diode round), and its
+  timing after the route is unknown.
 * ``signoff run --release`` passes on the ECO partition
   (corr_feco_release_3 and corr_feco_release_4). It was not run on the ECO
   top, whose sign-off fails.

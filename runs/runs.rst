@@ -249,6 +249,9 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_feco_19     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route on trg_result_3: stopped
                    full route                                                              29                in its first diode round (909
                                                                                                              diodes, 7,783 after 5 passes)
+   trg_feco_20     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route with diodes on its global
+                   full route                                                              28                route (3,140): rounds of 205 and 34
+                                                                                                             diodes, stopped in the third
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names

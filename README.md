@@ -168,13 +168,16 @@ four-state runs pass on the ECO levels, and each bad input fails as it must
 `make eco-top` now routes the whole patched top again
 (`ECO_TOP_GLOBAL=full`): every net loses its wires, and a global route of
 every net with the top's own layer adjustments places the formerly
-detoured nets within about 1.3 times their pin box with no overflow. Its
-first run (trg_feco_18) reached 0 router violations at pass 28 and was
-stopped in its first diode round when the frozen top changed. Its run on
-the frozen top of record (trg_feco_19) reached 0 router violations at pass
-29 and was stopped in its first diode round (909 diodes, 7,783 router
-violations after 5 passes) for want of time, so no ECO top is signed off
-and the figures above stay those of trg_feco_17 ("Top envelope ECO",
+detoured nets within about 1.3 times their pin box with no overflow.
+Antennas are repaired on that global route, as in the frozen flow, before
+the detailed route. Its runs on the frozen top of record reached 0 router
+violations (trg_feco_19 at pass 29, trg_feco_20 at pass 28). Without the
+repair on the global route the first diode round put in 909 diodes
+(trg_feco_19); with it 205 (trg_feco_20), whose route ended at 9 violations
+after 36 passes, a second round 34, and a third found 6 nets over. Each
+round reroutes the whole top for one to two hours, so trg_feco_20 was
+stopped in its third round for want of time. No ECO top is signed off, and the figures above stay
+those of trg_feco_17 ("Top envelope ECO",
 section 9). The incremental
 ways (`ECO_TOP_GLOBAL=guides`, `boxes`, `direct`) and the repair session
 behind `ECO_TOP_SIZING=1` stay in the tree, outside the default target and
