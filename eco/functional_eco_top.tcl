@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/report.tcl
 source eco/eco_place.tcl
+source eco/functional_eco_top_route.tcl
 
 # No frozen cell is shifted to make room, unlike in the partition: new and
 # resized cells take free sites only. The rows under the partitions are
@@ -17,6 +18,43 @@ proc eco_pushable {inst} {
 }
 
 set base_dir $::env(ECO_BASE)
+
+# ECO_TOP_RESUME_AT names a checkpoint of an earlier session, by its path
+# without .odb: the session reads its database and figures and goes on with
+# the diode rounds after it. The nets of a pin that stopped the router
+# there (listed in eco_1.clear) lose their wires first.
+if {[info exists ::env(ECO_TOP_RESUME_AT)] && $::env(ECO_TOP_RESUME_AT) ne ""} {
+  set resume $::env(ECO_TOP_RESUME_AT)
+  read_db $resume.odb
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set block [ord::get_db_block]
+  source $resume.state.tcl
+  if {$global_mode ne "full"} {
+    error "a session resumes only from a full route, not from $global_mode"
+  }
+  set held {}
+  foreach number $held_numbers {
+    lappend held [find_inst ECO_HELD_ANTENNA_$number] $number
+  }
+  set clear_file $out_dir/eco_1.clear
+  if {[file exists $clear_file]} {
+    foreach name [split [string trim [exec cat $clear_file]] "\n"] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "net $name of $clear_file is not in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "functional ECO: wires of $name removed before the route"
+    }
+  }
+  puts "functional ECO: resumed at $resume.odb after $rounds diode rounds"
+  source eco/functional_eco_top_rounds.tcl
+  exit
+}
+
 read_db $base_dir/6_final.odb
 
 set min_layer $::env(MIN_LAYER)
@@ -93,14 +131,6 @@ if {$global_mode in {boxes guides}} {
 # ------------------------------------------------------------------------------
 
 source $::env(ECO_PATCH)
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "the patch names $name, which the database does not hold"
-  }
-  return $inst
-}
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -780,23 +810,6 @@ global_connect
 
 # The rows are legal already, so detailed_placement only checks them here.
 # Every frozen cell is locked, so that nothing else moves if it does act.
-proc lock_except {keep} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
-proc unlock {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 set locked [lock_except $eco_names]
 detailed_placement
 unlock $locked
@@ -1208,133 +1221,15 @@ foreach net [$block getNets] {
 }
 puts "functional ECO: $rerouted nets unwired, $unrouted nets to route"
 
-# ------------------------------------------------------------------------------
-# Detailed route and antennas
-# ------------------------------------------------------------------------------
-
-# A route that stops on a pin without an access point (DRT-1231) keeps its
-# partial state, and a second route in the same session did not recover
-# (trg_route_13). The session ends with code 3 instead, after listing the
-# pin's net, and the driver runs it again from the start.
-# The router's last passes work on a few stubborn violations for minutes
-# each (three violations from pass 32 to pass 43 of trg_feco_3, over an
-# hour), so each route is cut off after ECO_ROUTE_PASSES passes, and the
-# nets of what is left are routed afresh once.
-set route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 36}]
-set route_args [list -output_drc $out_dir/eco_1.drc.rpt -verbose 1 -droute_end_iter $route_passes]
-proc route {} {
-  set messages $::out_dir/eco_1.route.log
-  file delete -force $::out_dir/eco_1.drc.rpt
-  if {[catch {tee -file $messages [list detailed_route {*}$::route_args]} message]} {
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [exec cat $messages]]
-    if {$message ne "DRT-1231" || [llength $found] == 0} {
-      error "detailed route stopped: $message"
-    }
-    lassign [lrange $found end-2 end] -> inst_name pin_name
-    set net [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
-    set output [open $::clear_file a]
-    puts $output [$net getName]
-    close $output
-    puts "functional ECO: detailed route stopped at $inst_name/$pin_name, net [$net getName] listed"
-    exit 3
-  }
-}
-proc violations {} {
-  if {![file exists $::out_dir/eco_1.drc.rpt]} {
-    error "the detailed route wrote no $::out_dir/eco_1.drc.rpt"
-  }
-  return [llength [regexp -all -inline {violation type} [exec cat $::out_dir/eco_1.drc.rpt]]]
-}
-
-# The nets named by the router's report lose their wires and go through the
-# incremental global route again.
-proc route_again {} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $::out_dir/eco_1.drc.rpt]] {
-    dict set names $name 1
-  }
-  global_route -start_incremental
-  set cleared 0
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  if {$::global_mode eq "boxes"} {
-    direct_guides $::out_dir/eco_guides_again.rpt
-  }
-  puts "functional ECO: wires of $cleared nets at the route's violations removed"
-  route
-}
-
 route
 set first_violations [violations]
 if {$first_violations > 0} {
   route_again
 }
 
-# Diodes only, with every placed cell locked, and no ratio margin, as in the
-# top's own ECO stage. ECO_ANTENNA_ROUNDS bounds the rounds, each a detailed
-# route of its own.
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 set rounds 0
-while {[check_antennas -report_file $out_dir/eco_1_$rounds.antenna.rpt] > 0 && $rounds < $antenna_rounds} {
-  incr rounds
-  set locked [lock_except [dict create]]
-  repair_antennas -diode_only -allow_congestion
-  unlock $locked
-  global_connect
-  route
-}
-
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number] && $number >= $first_free} {
-    $inst rename ECO_ANTENNA_[incr diodes]
-  }
-}
-foreach {inst number} $held {
-  $inst rename ANTENNA_$number
-}
-
-set violations [violations]
-puts "functional ECO: $first_violations violations after the first route, $rounds antenna rounds, $violations route violations"
-
-# ------------------------------------------------------------------------------
-# Renamed registers
-# ------------------------------------------------------------------------------
-
-# The registers take their revised names only now, so that until the route
-# their cells and nets count as unchanged and keep their wires.
-foreach row $eco_renamed {
-  lassign $row old new
-  [find_inst $old] rename $new
-}
-
-global_connect
-check_placement -verbose
-check_supplies
-write_db $out_dir/eco_1_route.odb
-
-set report [open $out_dir/eco_1.rpt w]
-puts $report [format "%-18s %10s %10s" figure patched repaired]
-dict for {name value} $before {
-  puts $report [format "%-18s %10s %10s" $name $value [dict get $repaired $name]]
-}
-foreach {name value} [list \
-  cells_created   [llength $eco_insts] \
-  cells_swept     [llength $swept] \
-  cells_changed   [dict size $changed_cells] \
-  nets_unwired    $rerouted \
-  nets_to_route   $unrouted \
-  first_route     $first_violations \
-  antenna_rounds  $rounds \
-  route_violations $violations] {
-  puts $report [format "%-18s %10s %10s" $name - $value]
-}
-close $report
-puts [exec cat $out_dir/eco_1.rpt]
+set created [llength $eco_insts]
+set swept_count [llength $swept]
+set changed_count [dict size $changed_cells]
+eco_checkpoint eco_1_routed
+source eco/functional_eco_top_rounds.tcl
