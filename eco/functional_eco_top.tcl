@@ -37,6 +37,7 @@ if {[info exists ::env(ECO_TOP_RESUME_AT)] && $::env(ECO_TOP_RESUME_AT) ne ""} {
   foreach number $held_numbers {
     lappend held [find_inst ECO_HELD_ANTENNA_$number] $number
   }
+  file copy -force $resume.drc.rpt $out_dir/eco_1.drc.rpt
   set clear_file $out_dir/eco_1.clear
   if {[file exists $clear_file]} {
     foreach name [split [string trim [exec cat $clear_file]] "\n"] {

@@ -101,7 +101,7 @@ proc route_again {{passes {}}} {
 }
 
 # A checkpoint after the first route and after each diode round: the
-# database and the session's figures, so that a stopped session keeps its
+# database, the router's last report and the session's figures, so that a stopped session keeps its
 # route, which can be timed, and can resume its rounds from the last one
 # (ECO_TOP_RESUME_AT in the session's head). The first route of the top takes
 # over two hours and each round one to two (trg_feco_20).
@@ -115,6 +115,7 @@ proc eco_checkpoint {name} {
   }
   puts $state [list set held_numbers [dict values $::held]]
   close $state
+  file copy -force $::out_dir/eco_1.drc.rpt $::out_dir/$name.drc.rpt
   write_db $::out_dir/$name.odb
   puts "functional ECO: checkpoint $name.odb written"
 }
