@@ -118,9 +118,23 @@ foreach net [$block getNets] {
 # Nets to route again
 # ------------------------------------------------------------------------------
 
-# The database escapes the brackets of a name, the timer takes a pattern
+# The database escapes the brackets of a name, the timer takes a pattern.
+# The timer does not find some names by their escaped pattern: a net that
+# repair named after a port bit, ``hrdata[4]22618``, is found only by a
+# wider pattern (trg_feco_21s), so such a name is matched in full among the
+# nets that the pattern with each bracket a wildcard gives.
 proc sta_net {net} {
-  return [get_nets [string map {[ \\[ ] \\]} [string map {\\ {}} [$net getName]]]]
+  set name [string map {\\ {}} [$net getName]]
+  set found [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $found] > 0} {
+    return $found
+  }
+  foreach candidate [get_nets -quiet [string map {[ ? ] ?} $name]] {
+    if {[get_full_name $candidate] eq $name} {
+      return $candidate
+    }
+  }
+  error "the timer holds no net [$net getName]"
 }
 
 proc wire_capacitance {net} {
