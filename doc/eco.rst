@@ -743,11 +743,35 @@ a ratio margin of 30%, as the frozen flow repairs them
 (flow/global_route.tcl), with every placed cell locked while the diodes go
 in, and ``detailed_route`` lays every net afresh. Diode rounds follow for
 the nets that the detailed route still leaves over a ratio, again with
-every cell locked. Each detailed route
-stops after ``ECO_TOP_PASSES`` passes, and the nets that its report names
-at what is left lose their wires and are routed once more. Placement, the
-clock tree and every frozen cell stay as signed, so the ``[frozen]`` table
-counts the patch alone, but every wire of the top is new.
+every cell locked. The first detailed route stops after
+``ECO_TOP_PASSES`` passes (36), and those of the diode rounds after
+``ECO_ROUND_PASSES`` (64, the router's own limit); after each, the nets
+that the router's report names at what is left lose their wires and are
+routed once more. Placement, the clock tree and every frozen cell stay as
+signed, so the ``[frozen]`` table counts the patch alone, but every wire of
+the top is new.
+
+The global route's diodes cannot take every net that the detailed route
+leaves over a ratio. The global route often lifts a long met1 run to met2
+one gcell before its sink, so that the run joins the gate only at met2,
+and the detailed route then lays the same met1 straight into the pin. The
+nets over a ratio after the detailed route mostly read below half of their
+limit on the global route, below the 30% margin's reach (run record "Top
+envelope ECO", section 9).
+
+The first route and each diode round take one to two and a half hours on
+this top, so the session writes a checkpoint after the first route
+(``eco_1_routed.odb``) and after each round (``eco_1_round_<n>.odb``),
+each with the session's figures in a ``.state.tcl`` file beside it
+(eco/functional_eco_top_route.tcl). A session started with
+``ECO_TOP_RESUME_AT`` set to a checkpoint's path reads it and goes on with
+the rounds that remain (eco/functional_eco_top_rounds.tcl). The target
+clears the checkpoints when it starts, and a try after a checkpoint
+resumes at the last one; ``make ECO_TOP_RESUME=1 eco-top`` keeps them, so
+that a stopped run on the same inputs goes on from its last checkpoint.
+A checkpoint copied as ``eco_1_routed`` into a folder of its own, beside
+the patch session's other outputs, can be finished as it stands with
+``ECO_TOP_RESUME=1 ECO_TOP_ANTENNAS=0``, to time a route before its rounds.
 
 A route of the touched nets alone cannot take the patch. The frozen wires
 fill the spine under the partitions and the channel between the SRAM
@@ -770,7 +794,8 @@ load would hang at the far end of that long net.
 
 A detailed route that stops on a pin without an access point
 (DRT-1231) ends the session with code 3 after listing the pin's net, and
-the target runs the session again with that net's wires removed too.
+the target runs the session again with that net's wires removed too, from
+the start or from the last checkpoint.
 
 10.4 Sign-off
 -------------
@@ -808,5 +833,10 @@ section 10.3 gives those nets direct guides with no overflow and routes
 the whole top to 0 violations (trg_feco_18 to trg_feco_20). Its diode
 rounds after the detailed route each reroute the whole top; with the
 antenna repair on the global route the first round put in 205 diodes where
-it had put in about 900. No full-route ECO top has yet been finished and
-signed off (run record "Top envelope ECO", section 9).
+it had put in about 900. Timed after its first route and before its diode
+rounds (trg_feco_21r), the full route misses setup by 0.086 ns at
+ss_100C_1v60 on one path and hold by 0.012 ns at ff_n40C_1v95, and keeps
+the load bus budget, but 885 slew pins on 102 long repeater nets are over
+the limit, on wires up to three times as long as the frozen top's. No
+full-route ECO top has yet been finished and signed off (run record "Top
+envelope ECO", sections 9 to 11).

@@ -306,11 +306,14 @@ supply connection.
                                    trg_clock_1 with an incremental route, fails on the detours
                                    of its rerouted load bus nets (setup -5.115 ns at
                                    ss_100C_1v60, 182 slew pins, 9 capacitance pins, 3 antenna
-                                   nets); the target now routes the whole patched top again,
-                                   and its last run on the frozen top of record (trg_feco_20)
-                                   was stopped in its third diode round
+                                   nets); the target now routes the whole patched top again;
+                                   on the frozen top of record its first route, timed before its
+                                   diode rounds (trg_feco_21r), misses setup by 0.086 ns and
+                                   hold by 0.012 ns, with 885 slew pins and 81 antenna nets
    Flat timing of the revision     fails with the revised top of trg_feco_17: setup -5.545 ns at
-                                   ss_100C_1v60, and the load bus budget at ``ld_data[4]``
+                                   ss_100C_1v60, and the load bus budget at ``ld_data[4]``; with
+                                   trg_feco_21r setup -0.086 ns, and the load budget holds
+                                   (eco_checks_5)
    Hand-off of the revision        written from corr_feco_12 and trg_feco_17, whose top is not
                                    signed off and is not an ECO of the frozen top of record
    Result budget                   broken in every instance (section 6) after three attempts; it would

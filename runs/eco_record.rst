@@ -92,8 +92,12 @@ frozen top of record is now that of the result stage (trg_result_3,
 trg_signoff_14), which differs from trg_clock_1 by one resized buffer and
 its nets. The ECO tops made on it with the full route were stopped in
 their diode rounds (trg_feco_19 in its first, trg_feco_20, with diodes on
-its global route, in its third), so no ECO of the frozen top of record
-exists yet ("Top envelope ECO", section 9).
+its global route, in its third), so no finished ECO of the frozen top of
+record exists yet ("Top envelope ECO", section 9). The first route of
+trg_feco_21, finished without its diode rounds and timed (trg_feco_21r),
+misses setup by 0.086 ns at ss_100C_1v60 and hold by 0.012 ns at
+ff_n40C_1v95, with 885 slew pins and 81 antenna nets ("Top envelope ECO",
+section 10).
 
 .. table:: Top sign-off, frozen and ECO
 
@@ -207,9 +211,14 @@ them; the flat check does.
 =============
 
 * The full route of the patched top, which mends the detours at the
-  global route, has not reached a routed database on the frozen top of
-  record (trg_feco_20 was stopped in its third diode round), and its
-  timing after the route is unknown.
+  global route, has not reached a finished database on the frozen top of
+  record. Its first route, timed without its diode rounds (trg_feco_21r),
+  gives setup -0.086 ns at ss_100C_1v60, and flat timing with it
+  (eco_checks_5) setup -0.086 ns and a load bus budget of 7.797 ns of
+  9.333 ns, but 885 slew pins, 81 antenna nets and a hold miss of
+  0.012 ns at ff_n40C_1v95 remain. The project's other scripts (the
+  measurement, scan shift, four-state and the bad inputs) were not run on
+  it.
 * ``signoff run --release`` passes on the ECO partition
   (corr_feco_release_3 and corr_feco_release_4). It was not run on the ECO
   top, whose sign-off fails.

@@ -244,14 +244,24 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_release_4   release       +0.413     0.000      +0.012     0           0          \-          73.68   --release on trg_signoff_14's
                                                                                                              layout: SIGNOFF PASS, 31 checks
    trg_feco_18     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route on trg_result_1: stopped
-                   full route                                                              28                in its first diode round (906
+                   full route                                                 28                             in its first diode round (906
                                                                                                              diodes), top replaced
    trg_feco_19     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route on trg_result_3: stopped
-                   full route                                                              29                in its first diode round (909
+                   full route                                                 29                             in its first diode round (909
                                                                                                              diodes, 7,783 after 5 passes)
    trg_feco_20     top ECO,      \-         \-         \-         0           0 at pass  \-          \-      full route with diodes on its global
-                   full route                                                              28                route (3,140): rounds of 205 and 34
+                   full route                                                 28                             route (3,140): rounds of 205 and 34
                                                                                                              diodes, stopped in the third
+   trg_feco_21     top ECO,      -0.161     -1.373     -0.012     0           0 at pass  \-          \-      full route at 26f87de, checkpoint
+                   full route                                                 28                             after the first route finished with
+                                                                                                             no diode round: 81 antenna nets,
+                                                                                                             885 slew pins (finish's extraction)
+   trg_feco_21r    sign-off,     -0.086     -0.086     -0.012     0           0          \-          \-      timing, antenna and routing on
+                   partial                                                                                   trg_feco_21's first route: 1 setup
+                                                                                                             and 1 hold endpoint, slews on diodes
+   eco_checks_5    project       -0.086     -0.086     -0.012     \-          \-         \-          \-      flat on trg_feco_21r: load budget
+                   checks                                                                                    7.797 ns of 9.333, result budget
+                                                                                                             11.250 ns and 0.392 ns below -min
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names

@@ -171,18 +171,26 @@ every net with the top's own layer adjustments places the formerly
 detoured nets within about 1.3 times their pin box with no overflow.
 Antennas are repaired on that global route, as in the frozen flow, before
 the detailed route. Its runs on the frozen top of record reached 0 router
-violations (trg_feco_19 at pass 29, trg_feco_20 at pass 28). Without the
-repair on the global route the first diode round put in 909 diodes
-(trg_feco_19); with it 205 (trg_feco_20), whose route ended at 9 violations
-after 36 passes, a second round 34, and a third found 6 nets over. Each
-round reroutes the whole top for one to two hours, so trg_feco_20 was
-stopped in its third round for want of time. No ECO top is signed off, and the figures above stay
-those of trg_feco_17 ("Top envelope ECO",
-section 9). The incremental
+violations (trg_feco_19 at pass 29, trg_feco_20 and trg_feco_21 at pass 28).
+Without the repair on the global route the first diode round put in 909
+diodes (trg_feco_19); with it 205 (trg_feco_20). Each round reroutes the
+whole top for one to two hours, so the session now writes a checkpoint after
+its first route and after each round, and a stopped run goes on from the
+last one (`make ECO_TOP_RESUME=1 eco-top`). The first route of
+trg_feco_21, finished without its rounds and timed (trg_feco_21r with flat
+timing eco_checks_5), gives setup -0.086 ns at ss_100C_1v60 on one path,
+flat setup -0.086 ns and a load bus budget of 7.797 ns of 9.333 ns, where
+trg_feco_17 gave -5.115 ns, -5.545 ns and 16.374 ns; but 885 slew pins on
+102 long repeater nets, whose new wires run up to three times the frozen
+ones, 81 antenna nets before the rounds and a hold miss of 0.012 ns at
+ff_n40C_1v95 remain, and no repair tried so far lowers the slews. No ECO
+top is signed off, and the figures above stay those of trg_feco_17 ("Top
+envelope ECO", sections 9 to 11). The incremental
 ways (`ECO_TOP_GLOBAL=guides`, `boxes`, `direct`) and the repair session
 behind `ECO_TOP_SIZING=1` stay in the tree, outside the default target and
-CI; `guides` last ran at commit 1196c02 (trg_feco_17) and the repair
-session at commit 4853b80 (trg_feco_15).
+CI; `guides` last ran at commit 1196c02 (trg_feco_17), and the repair
+session ran to its end at commit 4853b80 (trg_feco_15) and was stopped in
+its route at commit 33b78e5 (trg_feco_21s).
 
 The ECO record ("Envelope ECO record" in `runs/`) gives what changed at
 each level, the instance counts and the figures before and after.
