@@ -262,6 +262,22 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    eco_checks_5    project       -0.086     -0.086     -0.012     \-          \-         \-          \-      flat on trg_feco_21r: load budget
                    checks                                                                                    7.797 ns of 9.333, result budget
                                                                                                              11.250 ns and 0.392 ns below -min
+   trg_feco_21s    top ECO,      \-         \-         \-         \-          6,082      \-          \-      repair session on trg_feco_21r: 103
+                   repair                                                     after 7                        nets, 4 cells, direct routes stopped
+                                                                              passes                         after 7 passes
+   trg_feco_22     global        \-         \-         \-         0           \-         \-          \-      frozen diodes removed: 5,632 new
+                   route                                                                                     diodes, 400 slew pins (347 kept)
+   trg_feco_23     global        \-         \-         \-         0           \-         \-          \-      global route again after the diodes:
+                   route                                                                                     530 slew pins, 141 antenna nets
+   trg_feco_24     global        \-         \-         \-         0           \-         \-          \-      both: 401 slew pins, 275 antenna
+                   route                                                                                     nets
+   trg_feco_25     global        \-         \-         \-         0           \-         \-          \-      pin_access first: 115 slew pins
+                   route                                                                                     before the diodes (110 without)
+   trg_feco_26     global        \-         \-         \-         \-          \-         \-          \-      slew repair in the patch session:
+                   route                                                                                     stopped with EST-0104
+   trg_feco_27     global        -0.153     -0.153     -0.079     \-          \-         \-          \-      slew repair in a session of its own
+                   route                                                                                     on the routed estimate: 136 resized,
+                                                                                                             299 slew pins to 91
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names
