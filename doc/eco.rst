@@ -741,7 +741,8 @@ top's own layer adjustments (flow/pastor_trg/route_layers.tcl) and must end
 without overflow. Antennas are then repaired on that global route with
 a ratio margin of 30%, as the frozen flow repairs them
 (flow/global_route.tcl), with every placed cell locked while the diodes go
-in, and ``detailed_route`` lays every net afresh. Diode rounds follow for
+in, and after the slew repair below ``detailed_route`` lays every net
+afresh. Diode rounds follow for
 the nets that the detailed route still leaves over a ratio, again with
 every cell locked. The first detailed route stops after
 ``ECO_TOP_PASSES`` passes (36), and those of the diode rounds after
@@ -750,6 +751,22 @@ that the router's report names at what is left lose their wires and are
 routed once more. Placement, the clock tree and every frozen cell stay as
 signed, so the ``[frozen]`` table counts the patch alone, but every wire of
 the top is new.
+
+The global route with its diodes then goes on in a fresh session
+(eco/functional_eco_top_slew.tcl), since the patch session's routed
+estimate stops with EST-0104 once repair_antennas has run: the patch
+session writes a checkpoint of its global route (``eco_1_grt.odb``) and
+ends with code 5, and the target resumes there. The fresh session routes
+every net globally again with the diodes in place, repairs slews on that
+routed estimate with a 20% margin, every unchanged cell locked while the
+new and resized cells are placed, and repairs antennas again with the 30%
+margin, as the frozen top's slew session (flow/pastor_trg/global_route_slew.tcl)
+does; the frozen session's second slew repair, after those diodes, stopped
+with EST-0104 here as well and is left out. The detailed route follows in
+the same session. A full route gives about a hundred long repeater nets
+wires up to three times as long as the frozen top's, which a repair on
+placement estimates does not see (run record "Top envelope ECO",
+section 10).
 
 The global route's diodes cannot take every net that the detailed route
 leaves over a ratio. The global route often lifts a long met1 run to met2
@@ -761,11 +778,12 @@ envelope ECO", section 9).
 
 The first route and each diode round take one to two and a half hours on
 this top, so the session writes a checkpoint after the first route
-(``eco_1_routed.odb``) and after each round (``eco_1_round_<n>.odb``),
+(``eco_1_routed.odb``) and after each round (``eco_1_round_<n>.odb``), as
+well as the one of its global route,
 each with the session's figures in a ``.state.tcl`` file beside it
 (eco/functional_eco_top_route.tcl). A session started with
 ``ECO_TOP_RESUME_AT`` set to a checkpoint's path reads it and goes on with
-the rounds that remain (eco/functional_eco_top_rounds.tcl). The target
+the steps that remain (eco/functional_eco_top_rounds.tcl). The target
 clears the checkpoints when it starts, and a try after a checkpoint
 resumes at the last one; ``make ECO_TOP_RESUME=1 eco-top`` keeps them, so
 that a stopped run on the same inputs goes on from its last checkpoint.

@@ -67,21 +67,26 @@ ECO_TOP_OPENROAD = ECO_BASE=$(ECO_TOP_BASE) ECO_PATCH=$(ECO_TOP_OUT)/eco_patch.t
 
 # $(1): the script, $(2): the log's stem, $(3): the file of nets to clear.
 # A try after the patch session's first checkpoint resumes at its last one
-# (eco_1_routed, then eco_1_round_<n>) instead of starting again. The
+# (eco_1_grt, eco_1_routed, then eco_1_round_<n>) instead of starting
+# again. A session that ends with code 5 has written the checkpoint of its
+# full global route, and the next try goes on from it in a fresh session. The
 # checkpoints of an earlier run go first, unless ECO_TOP_RESUME=1 asks a
 # stopped run on the same inputs to go on from its last one.
 ECO_TOP_RESUME ?= 0
 define eco_top_session
 	rm -f $(3) $(ECO_TOP_OUT)/$(2)_[0-9]*.log
-	$(if $(filter 1,$(ECO_TOP_RESUME)),,rm -f $(ECO_TOP_OUT)/$(2)_routed.* $(ECO_TOP_OUT)/$(2)_round_*)
+	$(if $(filter 1,$(ECO_TOP_RESUME)),,rm -f $(ECO_TOP_OUT)/$(2)_grt.* $(ECO_TOP_OUT)/$(2)_routed.* $(ECO_TOP_OUT)/$(2)_round_*)
 	@for try in $$(seq 1 $(ECO_TOP_TRIES)); do \
 	  status=0; resume=; \
-	  for stem in $(ECO_TOP_OUT)/$(2)_routed $$(ls $(ECO_TOP_OUT)/$(2)_round_*.odb 2>/dev/null | sed 's/\.odb$$//' | sort -V); do \
+	  for stem in $(ECO_TOP_OUT)/$(2)_grt $(ECO_TOP_OUT)/$(2)_routed $$(ls $(ECO_TOP_OUT)/$(2)_round_*.odb 2>/dev/null | sed 's/\.odb$$//' | sort -V); do \
 	    if [ -f $$stem.odb ] && [ -f $$stem.state.tcl ]; then resume=$$stem; fi; \
 	  done; \
 	  if [ -n "$$resume" ]; then echo "$(1), try $$try: resumes at $$resume.odb"; fi; \
 	  ECO_TOP_RESUME_AT=$$resume $(ECO_TOP_OPENROAD) $(1) > $(ECO_TOP_OUT)/$(2)_$$try.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -eq 5 ] && [ $$try -lt $(ECO_TOP_TRIES) ]; then \
+	    echo "$(1), try $$try: global route written, the next session goes on from it"; continue; \
+	  fi; \
 	  if [ $$status -ne 3 ] || [ $$try -eq $(ECO_TOP_TRIES) ]; then \
 	    echo "$(1), try $$try: failed with status $$status" >&2; exit 1; \
 	  fi; \
@@ -90,7 +95,7 @@ define eco_top_session
 endef
 
 $(ECO_TOP_OUT)/eco_1_route.odb: eco/functional_eco_top.tcl eco/functional_eco_top_route.tcl \
-    eco/functional_eco_top_rounds.tcl eco/eco_place.tcl eco/keep_parasitics.py \
+    eco/functional_eco_top_rounds.tcl eco/functional_eco_top_slew.tcl eco/eco_place.tcl eco/keep_parasitics.py \
     flow/common.tcl flow/report.tcl $(ECO_TOP_OUT)/eco_patch.tcl $(ECO_TOP_BASE)/6_final.odb \
     $(ECO_TOP_BASE)/6_final_slow.spef $(ECO_TOP_BASE)/6_final_fast.spef $(ECO_CORR_LIBS) $(SRAM_LIB) $(SDC_FILE)
 	$(call eco_top_session,eco/functional_eco_top.tcl,eco_1,$(ECO_TOP_OUT)/eco_1.clear)

@@ -30,6 +30,9 @@ if {[info exists ::env(ECO_TOP_RESUME_AT)] && $::env(ECO_TOP_RESUME_AT) ne ""} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set block [ord::get_db_block]
   source $resume.state.tcl
+  if {![info exists stage]} {
+    set stage route
+  }
   if {$global_mode ne "full"} {
     error "a session resumes only from a full route, not from $global_mode"
   }
@@ -37,7 +40,9 @@ if {[info exists ::env(ECO_TOP_RESUME_AT)] && $::env(ECO_TOP_RESUME_AT) ne ""} {
   foreach number $held_numbers {
     lappend held [find_inst ECO_HELD_ANTENNA_$number] $number
   }
-  file copy -force $resume.drc.rpt $out_dir/eco_1.drc.rpt
+  if {[file exists $resume.drc.rpt]} {
+    file copy -force $resume.drc.rpt $out_dir/eco_1.drc.rpt
+  }
   set clear_file $out_dir/eco_1.clear
   if {[file exists $clear_file]} {
     foreach name [split [string trim [exec cat $clear_file]] "\n"] {
@@ -52,6 +57,9 @@ if {[info exists ::env(ECO_TOP_RESUME_AT)] && $::env(ECO_TOP_RESUME_AT) ne ""} {
     }
   }
   puts "functional ECO: resumed at $resume.odb after $rounds diode rounds"
+  if {$stage eq "global_route"} {
+    source eco/functional_eco_top_slew.tcl
+  }
   source eco/functional_eco_top_rounds.tcl
   exit
 }
@@ -1213,24 +1221,23 @@ if {[info exists ::env(ECO_TOP_STOP)] && $::env(ECO_TOP_STOP) eq "global_route"}
   exit 4
 }
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
-puts "functional ECO: $rerouted nets unwired, $unrouted nets to route"
-
-route
-set first_violations [violations]
-if {$first_violations > 0} {
-  route_again
-}
-
 set rounds 0
+set first_violations ""
+set unrouted ""
 set created [llength $eco_insts]
 set swept_count [llength $swept]
 set changed_count [dict size $changed_cells]
-eco_checkpoint eco_1_routed
+
+# The full route's slews are repaired on the routed estimate of the global
+# route, which this session cannot give once repair_antennas has run
+# (EST-0104, trg_feco_26). The session writes a checkpoint at its global
+# route and ends with code 5, and the target goes on in a fresh session
+# from it (functional_eco_top_slew.tcl), as the frozen flow repairs its
+# slews in a session after its global route's.
+if {$full_global} {
+  set stage global_route
+  eco_checkpoint eco_1_grt
+  exit 5
+}
+
 source eco/functional_eco_top_rounds.tcl

@@ -2,8 +2,29 @@
 # functional_eco_top_rounds.tcl    Diode rounds and end of the ECO top session
 # ==============================================================================
 
-# Sourced by functional_eco_top.tcl after its first route, or in a session
-# that resumes at a checkpoint (ECO_TOP_RESUME_AT).
+# Sourced by functional_eco_top.tcl once its global route is made, or in a
+# session that resumes at a checkpoint (ECO_TOP_RESUME_AT): the first route,
+# unless the checkpoint follows it, then the diode rounds.
+
+# The first route, unless the checkpoint that the session resumed at
+# follows it
+if {$first_violations eq ""} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "functional ECO: $rerouted nets unwired, $unrouted nets to route"
+  route
+  set first_violations [violations]
+  if {$first_violations > 0} {
+    route_again
+  }
+  set stage route
+  eco_checkpoint eco_1_routed
+}
 
 # Diodes only, with every placed cell locked, and no ratio margin, as in the
 # top's own ECO stage. ECO_ANTENNA_ROUNDS bounds the rounds, each a detailed

@@ -109,13 +109,15 @@ proc eco_checkpoint {name} {
   set state [open $::out_dir/$name.state.tcl w]
   puts $state "# Figures of the functional ECO session at $name.odb, written by"
   puts $state "# eco/functional_eco_top_route.tcl for a session that resumes there"
-  foreach variable {first_free eco_renamed before repaired created swept_count changed_count
+  foreach variable {stage first_free eco_renamed before repaired created swept_count changed_count
                     rerouted unrouted first_violations rounds global_mode} {
     puts $state [list set $variable [set ::$variable]]
   }
   puts $state [list set held_numbers [dict values $::held]]
   close $state
-  file copy -force $::out_dir/eco_1.drc.rpt $::out_dir/$name.drc.rpt
+  if {[file exists $::out_dir/eco_1.drc.rpt]} {
+    file copy -force $::out_dir/eco_1.drc.rpt $::out_dir/$name.drc.rpt
+  }
   write_db $::out_dir/$name.odb
   puts "functional ECO: checkpoint $name.odb written"
 }

@@ -278,6 +278,9 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
    trg_feco_27     global        -0.153     -0.153     -0.079     \-          \-         \-          \-      slew repair in a session of its own
                    route                                                                                     on the routed estimate: 136 resized,
                                                                                                              299 slew pins to 91
+   trg_feco_28     global        -0.149     -0.149     -0.027     \-          \-         \-          \-      the slew session in make eco-top:
+                   route                                                                                     136 resized, 1,360 more diodes, 72
+                                                                                                             slew pins, 1 antenna net
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names
