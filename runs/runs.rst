@@ -283,7 +283,7 @@ corr_place_1 to corr_place_4 have ``TAPS`` = 32 and all later runs ``TAPS`` =
                                                                                                              slew pins, 1 antenna net
    trg_feco_29     top ECO,      \-         \-         \-         0           \-         \-          \-      make eco-top at 916fe17 with the
                    full route                                                                                slew session: figures of trg_feco_28,
-                                                                                                             in its first detailed route
+                                                                                                             stopped at 152 violations, pass 15
    trg_feco_17a    sign-off      -5.115     -13.57     +0.015     GRT-0115    0          \-          \-      first sign-off of trg_feco_17: levels
                                                                                                              and LVS found no run of the partition
                                                                                                              under the paths that the top names

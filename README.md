@@ -188,7 +188,8 @@ a repair on the global route's estimate in a session of its own, helped
 on the global route (299 slew pins to 91, trg_feco_27). The ECO top now
 has that session, judged on the global route only (trg_feco_28: 72 slew
 pins and setup -0.149 ns on the estimate); no detailed route after it
-has finished (trg_feco_29 was in its first when this was written). No ECO
+has finished (trg_feco_29 was stopped in its first, at 152 violations
+after 15 passes). No ECO
 top is signed off, and the figures above stay those of trg_feco_17 ("Top
 envelope ECO", sections 9 to 11). The incremental
 ways (`ECO_TOP_GLOBAL=guides`, `boxes`, `direct`) and the repair session
